@@ -354,7 +354,9 @@ CTRL.width_fp32        5      FP32 width limit. The effective limit is the small
 CTRL.width_fp16        3      FP16 width limit, effective up to 3, and 0 sends every
                               FP16 line raw.
 META_BASE              0      Byte address of the metadata table. Software writes a
-                              multiple of 8.
+                              multiple of 8, while no miss or write-back is pending.
+                              The agent uses a new value from the second cycle after
+                              the write.
 CMD.flush                     Writes back every dirty metadata line of every slice
                               (section 8.8).
 CMD.invalidate                Zeroes the metadata cache of every slice, dropping dirty
@@ -460,8 +462,9 @@ meta_req_mask   0xFF                              Bytes 2i and 2i+1 for each lin
 
 
 A flush marker produces no request. ``MISS_COUNT`` and ``WB_COUNT`` count the
-misses and write-backs that the agent takes from the chains, up to two
-requests before they are accepted on ``meta_req``.
+misses and write-backs that the agent takes from the chains, one cycle after
+each is taken and up to two requests before they are accepted on
+``meta_req``.
 
 8 Requests on one address or resource
 =====================================

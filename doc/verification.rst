@@ -28,8 +28,10 @@ bench with Verilator and runs every test. The runs are listed in the design's
 ======
 
 The runs are listed below with what each covers and the review findings it
-checks (Naartjie-FLC plan review). All twelve pass at full size, in 23.0 s
-together against a limit of 40 s.
+checks (Naartjie-FLC plan review). All twelve pass at full size. The bench
+item of ``signoff run signoff/flc_top.toml --only bench`` reports 13.3 s of
+simulation for the twelve runs together (``rtl_simulation_s``), against a
+limit of 40 s. The longest run is ``corners`` at 3.7 s.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -60,8 +62,13 @@ together against a limit of 40 s.
      - Metadata memory of 400 to 700 cycles, responses out of order.
      - R3
    * - ``mshr``
-     - Every agent entry taken, memory port stopped for 800 cycles.
-     - R5
+     - Every agent entry taken, memory port stopped for 800 cycles. Then
+       station turns: one slice of each column floods its down chain with
+       write-backs while the memory port takes one request in four cycles,
+       first from slices 0 and 4 and then from slices 3 and 7. The miss of
+       every other slice must reach ``meta_req`` behind at most 30 requests
+       of its column.
+     - R5, station turns
    * - ``collide``
      - Two sets, 3 to 5 tags, a read after every eviction.
      - R1, R6
@@ -98,7 +105,7 @@ Figure                      Value       Source
 ==========================  ==========  ===========================================
 ``l2_beat_rate_pct``        100.00      ``+test=workload``, first full-size RTL
 Input readies after reset   260 cycles  Simulation of ``flc_top``, first full-size RTL
-Twelve runs, together       23.0 s      All runs, with ``corners``
+Twelve runs, together       13.3 s      ``signoff run --only bench``, ``rtl_simulation_s``
 ==========================  ==========  ===========================================
 
 3 Reference model and vectors
@@ -184,8 +191,10 @@ The known gaps of the testbench are listed below.
 * The register bridge's handshake states (R9, S3) are reached by timing
   sweeps. The bench cannot see the bridge state, so it does not show that
   every state was hit.
-* The chains are never observed full in the R5 case. ``mshr`` and
-  ``backpressure`` pass, but the deadlock cycle is not shown directly.
+* The station turns of ``mshr`` keep both down chains backed up, but the R5
+  case itself (a full up station while a fill needs a write-back slot) is
+  never observed. ``mshr`` and ``backpressure`` pass without showing the
+  deadlock cycle directly.
 * ``META_HITS`` is only checked to lie between bounds.
 * The order of ``evict_out`` and ``read_out`` of one line at the memory side is
   not checked.
@@ -194,16 +203,21 @@ The known gaps of the testbench are listed below.
 * Verilator has no unknown state, so the ways start at zero and the bench
   passes without the invalidate sweep (R2). The four-state Icarus simulation
   after reset is the check for it and has not been run.
-* The counterexamples ``murphi_mask_init.txt`` and
-  ``murphi_writeback_first.txt`` have no directed bench case. Only the random
-  same-set traffic of ``fill_written`` can reach them.
+* The counterexample ``murphi_writeback_first.txt`` has no directed bench
+  case. Only the random same-set traffic of ``fill_written`` can reach it.
+  ``murphi_mask_init.txt`` is a directed case of ``corners`` (section 6).
 * Of the High findings, only R7 (``fill_written`` with the written mask
   removed) has been seen to fail in the bench with its fix removed. R1, R5 and
   R8 rest on checks that have not yet been run against a mutant.
 * Two flush commands in a row, the second while ``flush_busy`` is high, are
   not tested.
-* Gate-level runs of the bench, coverage, the scan shift simulation and
-  sign-off mutants have no recorded result yet.
+* Gate-level runs of the bench and the scan shift simulation have no
+  recorded result yet. Coverage passes at ``signoff run`` with the three
+  written exclusions of section 6 (6 of 6 items), and so do the sign-off
+  mutants (2 of 2 items) with two survivors, both equivalent at every output
+  (section 7).
+* The bench checks only the ports. Rules inside the design that show at no
+  port, such as when a staging SRAM is enabled, are not checked.
 
 6 Coverage
 ==========
@@ -218,7 +232,13 @@ Bench                       Lines                   Branches
 ==========================  ======================  ====================
 Twelve runs                 1,471 of 1,475 (99.7%)  636 of 639 (99.5%)
 With the exclusions below   1,471 of 1,471 (100%)   635 of 635 (100%)
+Sign-off run, excluded      1,483 of 1,483 (100%)   639 of 639 (100%)
 ==========================  ======================  ====================
+
+The last row is from ``signoff run signoff/flc_top.toml --only
+coverage,mutants`` on the current RTL, with the exclusions below and the
+station turns of ``mshr``. The RTL has grown since the first two rows were
+taken, so the counts differ.
 
 Without the directed cases listed below, the runs reached 1,461 of 1,468
 lines and 629 of 635 branches. The cases were added to reach the rest that
@@ -257,3 +277,72 @@ Module                  Code                                 Reason
 Toggle and expression coverage are not measured. The code that the runs
 reach is checked only where it shows at a port, so a reached line is not a
 checked one.
+
+7 Sign-off mutants
+==================
+
+``signoff run signoff/flc_top.toml --only mutants`` draws 30 mutants over all
+modules and 20 more in control logic, and runs all twelve runs against each.
+A mutant is caught when a run fails or hangs. The result of the draw at the
+default seed is given below.
+
+=======  ========  ========  =========
+Draw     Caught    Required  Survivor
+=======  ========  ========  =========
+All      29 of 30  26        No. 8
+Control  19 of 20  14        No. 94
+=======  ========  ========  =========
+
+Before the station turns were added to ``mshr``, the same draw left the three
+survivors listed below.
+
+===  ==========================================  =========================================  ==================
+No.  Mutant                                      Effect                                     Outcome
+===  ==========================================  =========================================  ==================
+8    ``flc_range_unit.sv`` line 73, FP32         None (section 7.1)                         Equivalent
+     all-ones comparison inverted in
+     ``u_slice6``
+93   ``flc_down_station.sv`` line 113,           Through flits always go first, so local    Caught by ``mshr``
+     ``u_slice2.u_down.turn_local`` stuck at 0   flits wait while through traffic lasts
+94   ``flc_fill_ingress.sv`` line 145, read      Decompress staging SRAM 1 of ``u_slice1``  Equivalent
+     term of ``ram_ce`` stuck at 1               enabled in every cycle (section 7.2)
+===  ==========================================  =========================================  ==================
+
+Mutant 93 now fails ``mshr`` with the line below. In the unchanged design the
+misses of the same case reach ``meta_req`` behind at most 15 requests of their
+column. The opposite fault was tried in a copy of the RTL with the project's
+own Verilator build: with the station of slice 3 giving its own flits
+priority, the miss of slice 2 waits behind 148 requests and the run fails.
+
+::
+
+    BENCH FAIL slice 2 miss waited behind 154 requests of its column, more than 30 (cycle 8286, time 7532000)
+
+7.1 Range unit, mutant 8
+------------------------
+
+The loop over the 16 lanes of a beat has its own comparison per lane, and the
+mutated netlist shows that the inverted one belongs to lane 9. It reads beat
+bits 62:55 and reaches the rest of the lane only through the select on
+``beat_format``. In FP32 the eight words of a beat use lanes 0 to 7, and the
+FP32 branch sets ``present`` to 0 for lanes 8 to 15. Lane 9 then has
+``lane_special`` = ``present & all_ones`` = 0 and takes ``NO_MIN`` and
+``NO_MAX``, whatever the comparison gives. In FP16, ``all_ones`` comes from
+the FP16 comparison, which the mutant does not touch. The inverted comparison
+therefore reaches no register in any cycle, and the mutant is equivalent at
+every output.
+
+7.2 Fill ingress, mutant 94
+---------------------------
+
+With the read term stuck at 1, the chip enable of decompress staging SRAM 1 of
+slice 1 is high in every cycle. Its write enable, address and data are
+unchanged, so every write is the same. In a cycle without a write the SRAM
+reads the word at the current read address, which changes only its output.
+The unpacker loads that output into its capture register only in the cycle
+after a granted read of that SRAM, and an extra read at that edge changes the
+output only after the capture has taken the granted word. No register outside
+the SRAM changes, so the fill data and every other output stay the same. The
+specification states no rule for the staging SRAMs' enables, which change
+only power, so no check at the ports or against the specification can tell
+the mutant apart.

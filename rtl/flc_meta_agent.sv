@@ -275,6 +275,20 @@ module flc_meta_agent
 
   assign word_offset = {10'b0, stage_slice, stage_entry, 3'b000};
 
+  // The base comes from the register file at the far end of the spine. A
+  // copy beside the request registers keeps the address adder here, where
+  // its other operands are.
+  logic [META_ADDR_W-1:0] base_local;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_local <= '0;
+    end else begin
+      base_local <= meta_base;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       meta_req_valid <= 1'b0;
@@ -293,7 +307,7 @@ module flc_meta_agent
     end else if (request_free && stage_valid) begin
       meta_req_write <= stage_write;
       meta_req_tag   <= stage_write ? '0 : META_TAG_W'(stage_tag);
-      meta_req_addr  <= meta_base + word_offset;
+      meta_req_addr  <= base_local + word_offset;
       meta_req_data  <= stage_write ? write_data : '0;
       meta_req_mask  <= stage_write ? write_mask : '1;
     end
@@ -466,6 +480,21 @@ module flc_meta_agent
     end
   end
 
+  // The counters follow the take by one cycle, so the column choice does
+  // not reach their carry chains.
+  logic miss_taken;
+  logic writeback_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_taken      <= 1'b0;
+      writeback_taken <= 1'b0;
+    end else begin
+      miss_taken      <= take_miss;
+      writeback_taken <= take_writeback;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entries_used <= '0;
@@ -473,10 +502,10 @@ module flc_meta_agent
       wb_count     <= '0;
     end else begin
       entries_used <= used_count;
-      if (take_miss) begin
+      if (miss_taken) begin
         miss_count <= miss_count + 32'd1;
       end
-      if (take_writeback) begin
+      if (writeback_taken) begin
         wb_count <= wb_count + 32'd1;
       end
     end

@@ -12,3 +12,6 @@ slice_place_r3,flc_slice,place,,,,,,17664,L2 pins on M4 and M6 between the west 
 slice_cts_r3,flc_slice,cts,-48.2,-1742,-99.1,,,19643,20 clock gates over 128 registers split into 88; insertion 120 to 370 ps at SS; 5556 hold buffers; not routed
 top_place_r2,flc_top,place,-415.7,-28808,11.7,,,,keep on row and ready registers (13199 cells); fences on the site grid so DPL-0033 gone; scan stitched (16 chains 48 latches); worst paths scan_en to clk_reg SE under the flow-mode crossing bound; -96.8 ps in the agent without them
 top_htree_r1,flc_top,cts trial,,,,,,,H-tree hook on the placed top at SS: tap spread 0.7 ps; top registers 324 to 766 ps; not run as a flow stage
+top_place_r3,flc_top,place,-159.4,-1641,12.2,,,,scan_en to clk_reg bounded at eleven periods; agent counters count a registered take; worst path the metadata address adder placed 250-400 um north of the agent beside meta_base
+top_place_r4,flc_top,place,-18.0,-29.3,7.9,,,253437,agent keeps a local copy of meta_base; worst path a scan link from a lockup latch to slice 7 in the flow mode; 13158 synthesized cells
+slice_place_r4,flc_slice,place,22.2,0,,,,17664,same placement as slice_place_r3 rebuilt on a new machine; worst setup slack +22.2 ps at SS (make slice-timing)

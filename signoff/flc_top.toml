@@ -72,6 +72,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains are stitched after placement"
 
+[[allow]]
+what   = "latch"
+names  = ["top_scan_lockup_*"]
+reason = "each of the 16 chains has a negative-level lockup latch after its two clk_l2 segments that lead into a slice and after its clk_reg segment"
+
 # ---------------------------------------------------------------- coverage
 [[coverage.exclude]]
 module = "flc_evict_egress"

@@ -24,6 +24,7 @@ module flc_tb;
   localparam int  STALL_LIMIT      = 6000;
   localparam int  RECENT           = 16;
   localparam int  AGENT_ENTRIES    = 21;
+  localparam int  TURN_PASSED      = 30;
 
   // ---------------------------------------------------------------- clocks and resets
   real         period_ns;
@@ -159,6 +160,12 @@ module flc_tb;
   // metadata requests by {slice, entry}
   int          mem_read_log  [logic [26:0]];
   int          mem_write_log [logic [26:0]];
+
+  // requests of each column on meta_req, and the misses timed against them
+  int          column_requests [2];
+  bit          turn_watch      [8];
+  logic [23:0] turn_entry      [8];
+  int          turn_start      [8];
 
   // throughput window
   bit          window_on;
@@ -529,6 +536,8 @@ module flc_tb;
         item.cycle = int'(cycle);
         rd_pending[s].push_back(item);
         rd_busy[s] = 0;
+        if (turn_watch[s] && item.addr[25:2] == turn_entry[s])
+          turn_start[s] = column_requests[s / 4];
         if (trace)
           $display("%0d: slice %0d read_in %h", cycle, s, item.addr);
         reads_accepted[s]++;
@@ -719,6 +728,7 @@ module flc_tb;
       if (offset[2:0] != 3'd0 || s > 7)
         fail($sformatf("meta_req addr %h is outside the metadata table (base %h)", meta_req_addr, meta_base));
       last_progress = cycle;
+      column_requests[s / 4]++;
       if (trace)
         $display("%0d: meta_req %s slice %0d entry %h tag %0d data %h mask %h", cycle, meta_req_write ? "write" : "read",
                  s, entry, meta_req_tag, meta_req_data, meta_req_mask);
@@ -768,6 +778,15 @@ module flc_tb;
             asked = 1;
         if (!asked)
           fail($sformatf("meta_req read of slice %0d entry %h that no waiting read needs", s, entry));
+        if (turn_watch[s] && entry == turn_entry[s]) begin
+          int passed;
+          passed = column_requests[s / 4] - 1 - turn_start[s];
+          $display("slice %0d miss reached meta_req after %0d requests of its column", s, passed);
+          if (passed > TURN_PASSED)
+            fail($sformatf("slice %0d miss waited behind %0d requests of its column, more than %0d", s, passed,
+                           TURN_PASSED));
+          turn_watch[s] = 0;
+        end
         tag_busy[meta_req_tag] = 1;
         response.tag = meta_req_tag;
         response.data = mem.exists(meta_req_addr) ? mem[meta_req_addr] : 64'h0;
@@ -1093,6 +1112,9 @@ module flc_tb;
     end
     for (int t = 0; t < 32; t++)
       tag_busy[t] = 0;
+    column_requests = '{0, 0};
+    for (int s = 0; s < 8; s++)
+      turn_watch[s] = 0;
     cfg_compress_en = 1'b1;
     cfg_limit_fp32 = 3'd5;
     cfg_limit_fp16 = 2'd3;

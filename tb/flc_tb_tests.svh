@@ -258,6 +258,46 @@ task automatic test_mshr();
   l2_wait(1500);
   drain("miss tracking");
   read_back_all();
+
+  station_turns(0);
+  station_turns(1);
+endtask
+
+// ---------------------------------------------------------------- station turns
+// One slice of each column evicts a new entry into a full set with every
+// line, so every line sends a write-back, and a memory port open one cycle in
+// four keeps both chains backed up. Each other slice then misses once. The
+// stations take turns between through and local flits, so a miss loses at
+// most one turn at each station and otherwise waits only behind the flits
+// already queued south of it, fewer than TURN_PASSED. Without turns it waits
+// for most of the 200 write-backs. Round 0 floods from the north end of the
+// columns and round 1 from the south end.
+task automatic station_turns(input int round);
+  int          flooder;
+  logic [25:0] addr;
+
+  mem_latency = 20;
+  mem_jitter = 0;
+  mem_ready_pct = 25;
+  flooder = (round == 0) ? 0 : 3;
+  for (int column = 0; column < 2; column++)
+    for (int i = 0; i < 200; i++)
+      ev_queue[4 * column + flooder].push_back(random_sized({16'(16'h4000 + 16'h0400 * round + i), 8'd200, 2'd0}));
+  l2_wait(400);
+
+  for (int s = 0; s < 8; s++)
+    if (s % 4 != flooder) begin
+      addr = {16'(16'h4800 + 16'h0100 * round + s), 8'(100 + s), 2'd1};
+      turn_entry[s] = addr[25:2];
+      turn_watch[s] = 1;
+      rd_queue[s].push_back(addr);
+    end
+  drain("station turns");
+  wait_memory_quiet();
+  for (int s = 0; s < 8; s++)
+    if (turn_watch[s])
+      fail($sformatf("station turns %0d: the miss of slice %0d never reached meta_req", round, s));
+  mem_ready_pct = 100;
 endtask
 
 // ---------------------------------------------------------------- same-set collisions and read after eviction

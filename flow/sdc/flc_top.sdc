@@ -60,6 +60,12 @@ if {$mode eq "func"} {
 } else {
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   set_multicycle_path -hold  10 -from [get_ports scan_en]
+
+  # The clk_reg flops' SE pins would fall under the one-period crossing
+  # bound above, which wins over a multicycle, so they get the same eleven
+  # periods as a bound of their own.
+  set_max_delay [expr {11 * $l2_period}] -ignore_clock_latency \
+    -from [get_ports scan_en] -to [get_clocks clk_reg]
 }
 
 # ---------------------------------------------------------------- ports
