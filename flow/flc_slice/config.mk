@@ -52,6 +52,7 @@ export MACRO_PLACEMENT_TCL = flow/flc_slice/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
+export POST_TAPCELL_TCL    = flow/flc_slice/channels.tcl
 export PDN_TCL             = flow/flc_slice/pdn.tcl
 
 # ---------------------------------------------------------------- placement
@@ -73,6 +74,13 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/post_cts.tcl
 export FLC_SDC_FILE           = $(SDC_FILE)
+
+# ---------------------------------------------------------------- routing
+# Global routing overflowed beside the west SRAMs until the channels
+# between them and the core edge lost their rows (runs/slice_grt_r4.rst).
+# The tree's own rules are taken off before routing, since the router
+# drops them one net at a time with 30 more iterations each.
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_grt.tcl
 
 # ---------------------------------------------------------------- repair
 export SETUP_SLACK_MARGIN = 0
