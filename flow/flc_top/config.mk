@@ -73,6 +73,25 @@ export POST_DETAIL_PLACE_TCL  = flow/scripts/connect_supplies.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
+# ---------------------------------------------------------------- clock tree
+# The H-tree hook places the clk_l2 trunk to the slice taps, builds the
+# top's register subtree, and names the clk_reg nets that the stage's own
+# tree builder may touch. Timing is repaired in the POST hook once the port
+# delays follow the built trees.
+export PRE_CTS_TCL            = flow/scripts/htree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/scripts/top_post_cts.tcl
+export FLC_SDC_FILE           = $(SDC_FILE)
+
+# ---------------------------------------------------------------- routing
+# The slices take M1 to M6, so over them the top routes on M7 alone. The
+# H-tree nets keep their double width and spacing, and the trees below
+# them are built without rules.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# ---------------------------------------------------------------- final report
+export PRE_FINAL_REPORT_TCL = flow/scripts/top_layer_rc.tcl
+
 # ---------------------------------------------------------------- repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15

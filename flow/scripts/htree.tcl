@@ -35,9 +35,18 @@ if { $slice_view ne "" } {
   set text   [read $handle]
   close $handle
   set figures {}
+  # Tcl takes a pattern's greediness from its first quantifier, so the
+  # rise value after each timing type is found in two steps.
+  set start -1
+  foreach form {{pin("clk_l2")} {pin(clk_l2)} {pin ("clk_l2")} {pin (clk_l2)}} {
+    if { $start < 0 } {
+      set start [string first $form $text]
+    }
+  }
   foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if { [regexp "pin\\(\"?clk_l2\"?\\).*?timing_type : $kind;.*?cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-            $text -> value] } {
+    set at [string first "timing_type : $kind;" $text $start]
+    if { $start >= 0 && $at >= 0
+         && [regexp {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [string range $text $at [expr {$at + 400}]] -> value] } {
       lappend figures $value
     }
   }
@@ -207,8 +216,11 @@ foreach net $tree_nets {
   assign_ndr -ndr htree_2w2s -net [$net getName]
 }
 
-# ---------------------------------------------------------------- subtree build
-# Nets behind the top's clock gates get a tree only when they are listed.
+# ---------------------------------------------------------------- tree builder nets
+# The stage's tree builder then builds the top's register subtree and the
+# clk_reg tree, and nothing else, since without a list it would buffer the
+# H-tree again. Nets behind clock gates get a tree only when they are
+# listed. The subtree is balanced against the taps in top_post_cts.tcl.
 set subtree_nets [list [$subtree_net getName]]
 foreach iterm $top_sinks {
   set gate [$iterm getInst]
@@ -216,50 +228,18 @@ foreach iterm $top_sinks {
     lappend subtree_nets [[[$gate findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $subtree_nets \
-  -buf_list $subtree_cell -root_buf $subtree_cell \
-  -sink_clustering_enable -apply_ndr none
-estimate_parasitics -placement
 
-# ---------------------------------------------------------------- balance
-# The subtree is delayed at its root until its mean register arrival lies
-# within 10 ps of the mean tap arrival plus the slice latency.
-proc late_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-proc register_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins -clock clk_l2] {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
+set reg_net  [[$block findBTerm clk_reg] getNet]
+set reg_nets [list [$reg_net getName]]
+foreach iterm [$reg_net getITerms] {
+  set gate [$iterm getInst]
+  if { [string match ICG* [[$gate getMaster] getName]] } {
+    lappend reg_nets [[[$gate findITerm GCLK] getNet] getName]
   }
-  return [expr {$total / $count}]
 }
 
-set tap_total 0.0
-foreach {index net} $taps {
-  set tap_total [expr {$tap_total + [late_arrival u_slice$index/clk_l2]}]
-}
-set target [expr {$tap_total / 8.0 + $slice_latency}]
-
-set pads 0
-while { 1 } {
-  set mean [register_mean]
-  utl::info FLW 955 [format "htree: register mean %.1f ps, target %.1f ps" $mean $target]
-  if { $mean > $target - 10.0 || $pads >= 12 } {
-    break
-  }
-  set root_net [[[$block findInst htree_top] findITerm A] getNet]
-  insert_buffer -buffer_cell $delay_cell -net [$root_net getName] \
-    -load_pins htree_top/A -location [list $spine_x [expr {$middle_y - 1.08 - 0.27 * $pads}]] \
-    -buffer_name htree_pad_$pads -net_name htree_pad_$pads
-  incr pads
-  estimate_parasitics -placement
-}
-
-# ---------------------------------------------------------------- report
-foreach {index net} $taps {
-  utl::info FLW 956 [format "htree: u_slice%d/clk_l2 arrives at %.1f ps" $index [late_arrival u_slice$index/clk_l2]]
-}
+set ::env(CTS_ARGS) [list -clk_nets [concat $subtree_nets $reg_nets] \
+                       -buf_list $subtree_cell -root_buf $subtree_cell \
+                       -sink_clustering_enable -apply_ndr none]
+set ::htree_slice_latency $slice_latency
+utl::info FLW 957 "htree: tree builder on [llength $subtree_nets] clk_l2 and [llength $reg_nets] clk_reg nets"
