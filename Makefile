@@ -72,7 +72,7 @@ ci:
 	$(MAKE) -j2 ci-bench ci-layout
 
 ci-bench:
-	signoff run signoff/flc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
+	signoff run signoff/flc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 ci-layout: slice-check
 	signoff run signoff/flc_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early_slice
@@ -115,7 +115,10 @@ own-checks:
 	$(MAKE) flat-timing || status=1; \
 	exit $$status
 
-# Flat timing across both levels, with the clock insertion and skew figures
-# taken from it, has no script yet, so the target fails.
+# Flat timing across both levels, on the netlists and parasitics that the
+# sign-off runs wrote, with the insertion delay and skew of the whole tree.
 flat-timing:
-	@echo "flat-timing: no script yet (signoff/pending: flat_timing)"; exit 1
+	python3 scripts/flat_timing.py --slice-out build/signoff/flc_slice --top-out build/signoff/flc_top \
+	  --slow-libs "$$($(TOP_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' | tr ' ' '\n' | grep -v flc_slice | tr '\n' ' ')" \
+	  --fast-libs "$$($(TOP_FLOW) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p' | tr ' ' '\n' | grep -v flc_slice | tr '\n' ' ')" \
+	  --work build/flat_timing --threads $(FLOW_CORES)
