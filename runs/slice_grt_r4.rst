@@ -5,7 +5,7 @@ Slice global route: west channels without rows
 The slice was rebuilt from synthesis on a new machine with the r3 settings
 (L2 pins between the west SRAMs, clock gates split at 128 registers). The
 tree stage gave the same figures as ``slice_cts_r3`` (setup WNS -48.2 ps,
-hold WNS -99.1 ps at SS, 5,556 hold buffers). Global routing then did not
+hold WNS -99.1 ps at SS, 17,613 cells named ``holdN`` in the database). Global routing then did not
 finish.
 
 1 Global routing of the r3 tree
@@ -65,7 +65,8 @@ Placed setup, worst slack, SS          +22.2 ps        +16.1 ps
 Standard cells after placement         17,664 um2      17,647 um2
 Setup WNS after the tree, SS           -48.2 ps        -5.8 ps
 Hold WNS after the tree                -99.1 ps        -78.9 ps
-Hold buffers inserted after the tree   5,556           875
+Hold cells (``holdN``) after the tree   17,613          15,964
+Hold cell area after the tree          1,284 um2       1,164 um2
 Design area after the tree             19,643 um2      19,500 um2
 Global route overflow                  87 (stopped)    0
 =====================================  ==============  ==============
