@@ -25,9 +25,11 @@ if { [llength $channels] != 2 } {
   utl::error FLW 941 "channels: expected two west SRAMs, found [llength $channels]"
 }
 
+# Only the tap and end cells go with the rows. Tie cells that the floorplan
+# placed there are moved out by legalization, since they hold inputs low.
 set placed {}
 foreach inst [$block getInsts] {
-  if { [$inst isPlaced] && ![[$inst getMaster] isBlock] } {
+  if { [$inst isPlaced] && [[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) } {
     lappend placed $inst
   }
 }

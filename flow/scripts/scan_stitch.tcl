@@ -65,12 +65,21 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- scan outputs
-# The RTL ties scan_out low. Free each output for its lockup latch.
+# The RTL ties scan_out low. Free each output for its lockup latch. Synthesis
+# shares a tie cell among constant inputs, so a tie that holds other pins
+# low stays, and the port gets a net of its own.
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set tie [driven_by_tie $net]
-  if { $tie != "" } {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net  [$port getNet]
+  set tie  [driven_by_tie $net]
+  if { $tie == "" } {
+    continue
+  }
+  if { [llength [$net getITerms]] == 1 } {
     odb::dbInst_destroy $tie
+  } else {
+    $port disconnect
+    $port connect [odb::dbNet_create $block "scan_out_$chain"]
   }
 }
 
