@@ -54,8 +54,18 @@ if { $slice_view ne "" } {
     set view_latency [expr {([lindex $figures 0] + [lindex $figures 1]) / 2.0}]
   }
 }
+# The view writer also gives the mean register arrival, which the slice's
+# port delays count from, and that is preferred.
+set mean_file ""
+if { $slice_view ne "" } {
+  set mean_file [file rootname $slice_view].latency
+}
 if { [info exists ::env(FLC_SLICE_LATENCY_PS)] && $::env(FLC_SLICE_LATENCY_PS) ne "" } {
   set slice_latency $::env(FLC_SLICE_LATENCY_PS)
+} elseif { $mean_file ne "" && [file exists $mean_file] } {
+  set handle [open $mean_file]
+  lassign [gets $handle] clock_name slice_latency
+  close $handle
 } elseif { $view_latency ne "" && $view_latency < 595.0 } {
   set slice_latency $view_latency
 } else {
@@ -203,12 +213,51 @@ foreach column {west east} line_x [list $west_x $east_x] first {0 4} {
   }
 }
 
-# ---------------------------------------------------------------- register subtree
-# The top's own registers hang on one buffer at the centre, and the tree
-# builder makes the subtree below it.
-set subtree_net [clock_buffer htree_top $subtree_cell $spine_x [expr {$middle_y - 0.81}] $centre_net]
-move_pins $top_sinks $subtree_net
-utl::info FLW 954 "htree: [llength $top_sinks] top sinks on [$subtree_net getName]"
+# ---------------------------------------------------------------- register subtrees
+# The top's registers stand along the whole spine, and one subtree from the
+# centre clocked its north end 130 ps after its middle. The spine is cut
+# into three bands at the split channels, and each band's registers hang on
+# a root of their own at their mean height, fed from the centre over M7 by
+# repeaters. Each band is balanced on its own in top_post_cts.tcl.
+set band_sinks [dict create north {} middle {} south {}]
+foreach iterm $top_sinks {
+  set y [lindex [pin_xy $iterm] 1]
+  if { $y > $north_y } {
+    dict lappend band_sinks north $iterm
+  } elseif { $y < $south_y } {
+    dict lappend band_sinks south $iterm
+  } else {
+    dict lappend band_sinks middle $iterm
+  }
+}
+
+set root_x [expr {$spine_x + 3.0}]
+set subtree_roots {}
+foreach band {north middle south} {
+  set sinks [dict get $band_sinks $band]
+  if { [llength $sinks] == 0 } {
+    continue
+  }
+  set total 0.0
+  foreach iterm $sinks {
+    set total [expr {$total + [lindex [pin_xy $iterm] 1]}]
+  }
+  set root_y [expr {$total / [llength $sinks]}]
+
+  set net   $centre_net
+  set span  [expr {$root_y - $middle_y}]
+  set steps [expr {max(1, int(ceil(abs($span) / $spine_step)))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set net [clock_buffer htree_top_${band}_$step $tree_cell $root_x [expr {$middle_y + $step * $span / $steps}] $net]
+    lappend tree_nets $net
+  }
+  set root_net [clock_buffer htree_top_$band $subtree_cell $root_x $root_y $net]
+  move_pins $sinks $root_net
+  lappend subtree_roots $band htree_top_$band
+  utl::info FLW 954 [format "htree: %d %s sinks on %s at y %.1f" [llength $sinks] $band [$root_net getName] $root_y]
+}
+set ::htree_bands [list $north_y $south_y]
+set ::htree_subtree_roots $subtree_roots
 
 # ---------------------------------------------------------------- routing rule
 create_ndr -name htree_2w2s -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
@@ -220,8 +269,13 @@ foreach net $tree_nets {
 # The stage's tree builder then builds the top's register subtree and the
 # clk_reg tree, and nothing else, since without a list it would buffer the
 # H-tree again. Nets behind clock gates get a tree only when they are
-# listed. The subtree is balanced against the taps in top_post_cts.tcl.
-set subtree_nets [list [$subtree_net getName]]
+# listed. Without a buffer distance and a cluster diameter, the builder
+# drove the spine's far ends from single buffers (279 ps in one stage). The
+# subtree is balanced against the taps in top_post_cts.tcl.
+set subtree_nets {}
+foreach {band root} $subtree_roots {
+  lappend subtree_nets [[[[$block findInst $root] findITerm Y] getNet] getName]
+}
 foreach iterm $top_sinks {
   set gate [$iterm getInst]
   if { [string match ICG* [[$gate getMaster] getName]] } {
@@ -240,6 +294,7 @@ foreach iterm [$reg_net getITerms] {
 
 set ::env(CTS_ARGS) [list -clk_nets [concat $subtree_nets $reg_nets] \
                        -buf_list $subtree_cell -root_buf $subtree_cell \
-                       -sink_clustering_enable -apply_ndr none]
+                       -sink_clustering_enable -sink_clustering_max_diameter 50 \
+                       -distance_between_buffers 80 -balance_levels -apply_ndr none]
 set ::htree_slice_latency $slice_latency
 utl::info FLW 957 "htree: tree builder on [llength $subtree_nets] clk_l2 and [llength $reg_nets] clk_reg nets"

@@ -52,6 +52,26 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(VIEW_CELL) \
   $::env(VIEW_DIR)/$::env(VIEW_NAME).lib
 
+# ---------------------------------------------------------------- clock latency
+# Mean late arrival at the slice's registers from its clock pin, which the
+# slice's port delays count from and the top's register subtree is
+# balanced to.
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins -clock $::env(VIEW_CLOCK)] {
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival ne "" && $arrival ne "INF" } {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+}
+if { $count == 0 } {
+  utl::error FLW 951 "write_views: no timed register on $::env(VIEW_CLOCK)"
+}
+set handle [open $::env(VIEW_DIR)/$::env(VIEW_NAME).latency w]
+puts $handle [format "%s %.1f %d" $::env(VIEW_CLOCK) [expr {$total / $count}] $count]
+close $handle
+
 if { [info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne "" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
