@@ -66,6 +66,11 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan, chains are stitched by location after global placement, and the synthesized clock gates get SE on scan_en"
 
 [[allow]]
+what   = "unread_input"
+names  = ["cfg_word[12]", "cfg_word[13]", "cfg_word[14]", "cfg_word[15]", "cfg_word[16]", "cfg_word[17]", "cfg_word[18]", "cfg_word[19]", "cfg_word[20]", "cfg_word[21]", "cfg_word[22]", "cfg_word[23]", "cfg_word[24]", "cfg_word[25]", "cfg_word[26]", "cfg_word[27]", "cfg_word[28]", "cfg_word[29]", "cfg_word[30]", "cfg_word[31]"]
+reason = "the configuration word is 32 bits wide in the broadcast, and the slice uses bits 11 to 0; the rest are reserved"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each of the 16 scan chains ends in a negative-level lockup latch ahead of scan_out"

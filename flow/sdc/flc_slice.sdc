@@ -121,7 +121,11 @@ set_output_delay {*}$outside -min [expr {-$hop_hold}]            $spine_outputs
 # edge, and the tester samples it only while shifting at 10 ns. The flow
 # times it like scan_en. In func mode only its hold is kept, since the shift
 # mode times its setup at the shift period.
-if {$mode eq "flow"} {
+if {$mode eq "shift"} {
+  # The latch launches on the falling edge, so the pin keeps half the shift
+  # period and the outside the top's 30%.
+  set_output_delay {*}$outside -max [expr {0.30 * $period}] [get_ports {scan_out[*]}]
+} elseif {$mode eq "flow"} {
   set_multicycle_path -setup 11 -to [get_ports {scan_out[*]}]
   set_multicycle_path -hold  10 -to [get_ports {scan_out[*]}]
 } elseif {$mode eq "func"} {

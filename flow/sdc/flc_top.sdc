@@ -66,6 +66,16 @@ if {$mode eq "func"} {
   # periods as a bound of their own.
   set_max_delay [expr {11 * $l2_period}] -ignore_clock_latency \
     -from [get_ports scan_en] -to [get_clocks clk_reg]
+
+  # The scan links into and out of the slices carry data only while
+  # shifting at 10 ns, since scan_en is 0 in every other mode and selects
+  # the functional input of each scan flop, so they get the same eleven
+  # periods. Each slice chain ends in a lockup latch, which would otherwise
+  # leave the next link half a period.
+  set_multicycle_path -setup 11 -to      [get_pins u_slice*/scan_in*]
+  set_multicycle_path -hold  10 -to      [get_pins u_slice*/scan_in*]
+  set_multicycle_path -setup 11 -through [get_pins u_slice*/scan_out*]
+  set_multicycle_path -hold  10 -through [get_pins u_slice*/scan_out*]
 }
 
 # ---------------------------------------------------------------- ports
