@@ -122,8 +122,9 @@ eleven bench runs pass on the first full-size RTL.
        the slice uses little of its 1.5%.
      - Shares of 0.7% for the slice and 1.8% for the top. Sources stand for
        the chip grid as pad-sized points on M9 at 40 um per net.
-     - IR split run of both levels with the specification's sources. Pending,
-       needs routed layouts.
+     - IR split run of both levels with the specification's sources. The
+       routed slice drops 0.49% of its 0.7% share in its sign-off run
+       (``runs/slice_route_r1.rst``). The top is not routed yet.
    * - R11
      - Medium
      - Pin to tap 330 ps and tap to sink 230 ps give 560 ps without derate. The 5%
@@ -132,7 +133,10 @@ eleven bench runs pass on the first full-size RTL.
      - Derated budgets that count the driver, 40 + 310 + 225 = 575 ps. LVT
        clock buffers, and no buffer over a partition.
      - Insertion delay run from the ``clk_l2`` pin to every flop and SRAM
-       clock pin. Pending, needs clock trees at both levels.
+       clock pin (``scripts/flat_timing.py``), not yet run since the top is
+       not routed. Both trees are built (``runs/top_cts_r1.rst``): the taps
+       arrive at 356 ps and the slice's registers 117 to 320 ps after its
+       pin at SS, so the budget is missed at both levels.
    * - R12
      - Medium
      - The top has about 11,000 port buffers and 1,632 bus flops, so a count

@@ -21,7 +21,7 @@ SLICE_RESULTS = build/flc_slice/results/asap7/flc_slice/base
 TOP_RESULTS   = build/flc_top/results/asap7/flc_top/base
 
 # ---------------------------------------------------------------- slice
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final slice-check slice-timing
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final slice-eco-ties slice-check slice-timing
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -48,6 +48,18 @@ slice-route:
 # fill, final report and GDS
 slice-final:
 	$(SLICE_FLOW) finish
+
+# Tie cells for undriven constant inputs on a routed database (a patch for
+# databases built before channels.tcl kept its tie cells), then the fill,
+# final report and GDS again.
+slice-eco-ties:
+	mv $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_pre_eco.odb
+	ECO_IN=$(SLICE_RESULTS)/5_2_route_pre_eco.odb ECO_OUT=$(SLICE_RESULTS)/5_2_route.odb \
+	ECO_REFERENCE=$(SLICE_RESULTS)/2_1_floorplan.odb \
+	ECO_REPORTS=build/flc_slice/reports/asap7/flc_slice/base \
+	  openroad -exit -no_init -threads $(FLOW_CORES) flow/scripts/eco_ties.tcl \
+	  > build/flc_slice/logs/asap7/flc_slice/base/5_2_eco_ties.log 2>&1
+	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 slice-check: slice-gp
 	python3 scripts/check_floorplan.py --config flow/flc_slice/config.mk \

@@ -15,3 +15,9 @@ top_htree_r1,flc_top,cts trial,,,,,,,H-tree hook on the placed top at SS: tap sp
 top_place_r3,flc_top,place,-159.4,-1641,12.2,,,,scan_en to clk_reg bounded at eleven periods; agent counters count a registered take; worst path the metadata address adder placed 250-400 um north of the agent beside meta_base
 top_place_r4,flc_top,place,-18.0,-29.3,7.9,,,253437,agent keeps a local copy of meta_base; worst path a scan link from a lockup latch to slice 7 in the flow mode; 13158 synthesized cells
 slice_place_r4,flc_slice,place,22.2,0,,,,17664,same placement as slice_place_r3 rebuilt on a new machine; worst setup slack +22.2 ps at SS (make slice-timing)
+slice_grt_r3b,flc_slice,grt,,,,87,,,r3 tree rebuilt on a new machine; rules taken off and -allow_congestion; incremental route after repair not finished in 45 min; stopped
+slice_grt_r4,flc_slice,grt,-6.4,,,0,,19845,no rows between the core edge and the west SRAMs; tree setup WNS -5.8 hold WNS -78.9 ps; 15964 hold cells after the tree
+slice_route_r1,flc_slice,route,-17.9,-245.9,-53.0,0,0,19845,detailed route 0 violations in 40 min; 20 undriven constant inputs from tie cells lost with the removed rows; hold cells 12.4% of cell area
+slice_eco_ties,flc_slice,eco,,,,,,,tie cells restored on the routed database from the floorplan database's tie levels; incremental route
+top_cts_r1,flc_top,cts,-74.8,-1689,-9.4,,,256358,H-tree as a flow stage with three band subtrees; taps 356.2 to 356.8 ps; top registers 593.9 to 695.8 ps; 18668 hold buffers (25% of top cell area)
+top_grt_r1,flc_top,grt,,,,not converged,,,4090 congested boxes after five extra iterations around the agent and on the H-tree branches over the slices; router dropping H-tree rules; stopped

@@ -9,7 +9,12 @@
 
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
-set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
+
+# The tie cell that drove each net in the floorplan database gives the
+# level to restore.
+set reference [odb::dbDatabase_create]
+odb::read_db $reference $::env(ECO_REFERENCE)
+set reference_block [[$reference getChip] getBlock]
 
 # ---------------------------------------------------------------- undriven nets
 set undriven {}
@@ -61,10 +66,26 @@ foreach entry $undriven {
     incr x $load_x
     incr y $load_y
   }
+  set original [$reference_block findNet [$net getName]]
+  set tie_master ""
+  if { $original ne "NULL" } {
+    foreach iterm [$original getITerms] {
+      if { [$iterm isOutputSignal] && [string match TIE* [[[$iterm getMTerm] getMaster] getName]] } {
+        set tie_master [[ord::get_db] findMaster [[[$iterm getMTerm] getMaster] getName]]
+      }
+    }
+  }
+  if { $tie_master eq "" } {
+    utl::error FLW 964 "eco_ties: [$net getName] has no tie cell in $::env(ECO_REFERENCE)"
+  }
   set tie [odb::dbInst_create $block $tie_master eco_tie_$index]
   $tie setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
   $tie setPlacementStatus PLACED
-  [$tie findITerm L] connect $net
+  foreach iterm [$tie getITerms] {
+    if { [$iterm isOutputSignal] } {
+      $iterm connect $net
+    }
+  }
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
@@ -72,7 +93,7 @@ foreach entry $undriven {
   foreach iterm $loads {
     lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  utl::info FLW 961 "eco_ties: eco_tie_$index drives [$net getName]: [join $names {, }]"
+  utl::info FLW 961 "eco_ties: eco_tie_$index ([$tie_master getName]) drives [$net getName]: [join $names {, }]"
   incr index
 }
 global_connect
