@@ -29,9 +29,10 @@ bench with Verilator and runs every test. The runs are listed in the design's
 
 The runs are listed below with what each covers and the review findings it
 checks (Naartjie-FLC plan review). All twelve pass at full size. The bench
-item of ``signoff run signoff/flc_top.toml --only bench`` reports 13.3 s of
+item of ``signoff run signoff/flc_top.toml --only bench`` reports 12.5 s of
 simulation for the twelve runs together (``rtl_simulation_s``), against a
-limit of 40 s. The longest run is ``corners`` at 3.7 s.
+limit of 40 s. The longest run is ``corners`` at 3.7 s. The slice's sign-off
+configuration runs the same bench without ``corners``.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -42,8 +43,10 @@ limit of 40 s. The longest run is ``corners`` at 3.7 s.
      - Findings
    * - ``workload``
      - Every source offering and every sink ready on all eight slices, mixed
-       FP32, FP16 and raw lines. Prints ``FIGURE l2_beat_rate_pct`` over a
-       window of 2,400 cycles, and gives the activity for power.
+       FP32, FP16 and raw lines. Every slice must take an ``evict_in`` beat
+       and give a ``fill_out`` beat in each cycle of a window of 2,400
+       cycles. Prints ``FIGURE l2_beat_rate_pct`` over the window, and gives
+       the activity for power.
      - Throughput target
    * - ``registers``
      - Register map and reset values, a moved ``META_BASE``, ``rst_l2_n``
@@ -59,7 +62,11 @@ limit of 40 s. The longest run is ``corners`` at 3.7 s.
        first cycle after.
      - R9
    * - ``misses``
-     - Metadata memory of 400 to 700 cycles, responses out of order.
+     - Metadata memory of 400 to 700 cycles, responses out of order. Then
+       replacement through a fill in 16 sets per slice: both ways are
+       written, one is touched by a read, and a read of a third entry misses.
+       Its fill must write back the untouched entry, because a lookup that
+       misses is no use of either way.
      - R3
    * - ``mshr``
      - Every agent entry taken, memory port stopped for 800 cycles. Then
@@ -70,7 +77,9 @@ limit of 40 s. The longest run is ``corners`` at 3.7 s.
        of its column.
      - R5, station turns
    * - ``collide``
-     - Two sets, 3 to 5 tags, a read after every eviction.
+     - Two sets, 3 to 5 tags, a read after every eviction. Then reads behind
+       30 evictions held at a stopped ``evict_out``, in two batches that use
+       every tracker entry.
      - R1, R6
    * - ``fill_written``
      - A fill against a line written since its miss, never-written lines, two
@@ -80,7 +89,9 @@ limit of 40 s. The longest run is ``corners`` at 3.7 s.
    * - ``flush``
      - Flush with the memory port stopped, ``flush_busy`` high until memory
        holds every written size, ``rst_l2_n`` right after, sizes read back.
-       Invalidate sweep length, dirty sizes dropped.
+       Invalidate sweep length, dirty sizes dropped. A dirty line of way 0 is
+       looked up just before an invalidate, and after it both that line and
+       the same tag in another set must miss.
      - R2, R4, S2
    * - ``lines``
      - Every vector of ``lines.hex`` under its ``CTRL`` setting as an eviction
@@ -88,15 +99,18 @@ limit of 40 s. The longest run is ``corners`` at 3.7 s.
        full rate.
      - Line format
    * - ``backpressure``
-     - Random stalls on every stream and on the memory port.
+     - Random stalls on every stream and on the memory port. Then every L2
+       sink and the memory port raise ready only in the cycle after they see
+       valid, which the interface allows, so an output that waited for ready
+       before it offered would stop.
      - R5
    * - ``corners``
      - On all eight slices: fill bursts that queue in the up stations of both
        columns, re-lookups from every miss-buffer index (an eviction of each
-       line while its miss is outstanding), reads behind 30 held evictions
-       that use every tracker entry, and the replacement choice in all 256
-       sets in two rounds, checked by the write-backs and misses it causes.
-     - R1, R6, S1
+       line while its miss is outstanding), and the replacement choice in all
+       256 sets in two rounds, checked by the write-backs and misses it
+       causes.
+     - R6, S1
 
 The figures measured by the runs are listed below.
 
@@ -105,7 +119,7 @@ Figure                      Value       Source
 ==========================  ==========  ===========================================
 ``l2_beat_rate_pct``        100.00      ``+test=workload``, first full-size RTL
 Input readies after reset   260 cycles  Simulation of ``flc_top``, first full-size RTL
-Twelve runs, together       13.3 s      ``signoff run --only bench``, ``rtl_simulation_s``
+Twelve runs, together       12.5 s      ``signoff run --only bench``, ``rtl_simulation_s``
 ==========================  ==========  ===========================================
 
 3 Reference model and vectors
@@ -195,27 +209,36 @@ The known gaps of the testbench are listed below.
   case itself (a full up station while a fill needs a write-back slot) is
   never observed. ``mshr`` and ``backpressure`` pass without showing the
   deadlock cycle directly.
-* ``META_HITS`` is only checked to lie between bounds.
+* ``META_HITS`` is not predicted, because a read may be looked up twice. It
+  is checked to lie between bounds, and to move by exactly one for one read
+  of a line just written.
 * The order of ``evict_out`` and ``read_out`` of one line at the memory side is
   not checked.
 * ``scan_out`` is not checked.
 * Read-back after a reset covers at most 40 lines per slice.
 * Verilator has no unknown state, so the ways start at zero and the bench
   passes without the invalidate sweep (R2). The four-state Icarus simulation
-  after reset is the check for it and has not been run.
+  after reset is the check for it. It passes on the synthesized netlists of
+  both levels and on the routed slice netlist (own checks record).
 * The counterexample ``murphi_writeback_first.txt`` has no directed bench
   case. Only the random same-set traffic of ``fill_written`` can reach it.
   ``murphi_mask_init.txt`` is a directed case of ``corners`` (section 6).
-* Of the High findings, only R7 (``fill_written`` with the written mask
-  removed) has been seen to fail in the bench with its fix removed. R1, R5 and
-  R8 rest on checks that have not yet been run against a mutant.
+* Of the High findings, R7 (``fill_written`` with the written mask removed)
+  and R1 (``collide`` with the tracker's hold broken for one entry, slice
+  mutant 9 of section 7.3) have been seen to fail in the bench with their fix
+  removed. R5 and R8 rest on checks that have not yet been run against a
+  mutant.
 * Two flush commands in a row, the second while ``flush_busy`` is high, are
   not tested.
-* Gate-level runs of the bench and the scan shift simulation have no
-  recorded result yet. Coverage passes at ``signoff run`` with the three
-  written exclusions of section 6 (6 of 6 items), and so do the sign-off
-  mutants (2 of 2 items) with two survivors, both equivalent at every output
-  (section 7).
+* The RTL assertions check state that registers start with. Gate-level
+  runs of the bench that start every register at ones tripped the agent's
+  credit assertion before any reset, so the agent's assertions now wait for
+  a first reset. The assertions inside the slice's RTL do not, and have not
+  been run from registers at ones.
+* The scan shift simulation passes on the routed slice. Coverage passes at ``signoff run`` with the three
+  written exclusions of section 6 (6 of 6 items). Both draws of the sign-off
+  mutants pass at both levels, and every survivor is argued equivalent in
+  section 7.
 * The bench checks only the ports. Rules inside the design that show at no
   port, such as when a staging SRAM is enabled, are not checked.
 
@@ -318,6 +341,18 @@ priority, the miss of slice 2 waits behind 148 requests and the run fails.
 
     BENCH FAIL slice 2 miss waited behind 154 requests of its column, more than 30 (cycle 8286, time 7532000)
 
+The cases added for the slice (section 7.3) changed the number of hits in
+``backpressure``, and the same draw then also left mutant 12 alive. It inverts
+bit 29 of the ``META_HITS`` counter of slice 7 at the adder's input, so the
+count is wrong only while it is odd, and the bounded check passed on an even
+count. Each counter check now also reads the count around one known hit,
+which catches the mutant in ``backpressure`` with the line below. The table
+above is the result with this check.
+
+::
+
+    BENCH FAIL backpressure: slice 7 hit count went from 66 to 536870979 for one hit (cycle 9129, time 8298000)
+
 7.1 Range unit, mutant 8
 ------------------------
 
@@ -346,3 +381,119 @@ the SRAM changes, so the fill data and every other output stay the same. The
 specification states no rule for the staging SRAMs' enables, which change
 only power, so no check at the ports or against the specification can tell
 the mutant apart.
+
+7.3 Slice level
+---------------
+
+``signoff run signoff/flc_slice.toml --only mutants`` draws from the slice's
+synthesized netlist, which then stands in for all eight slices of the
+testbench, and runs the eleven runs of the slice's design file (every run but
+``corners``). At the default seed the first draw caught 24 of 30 (80%, against
+26 required) and 19 of 20 control mutants. Each survivor was traced through
+the RTL, and each is listed below with the case that now catches it or the
+section that argues it equivalent.
+
+=====  ===========================================  ==============================================  =======================
+No.    Mutant                                       Effect                                          Outcome
+=====  ===========================================  ==============================================  =======================
+5      ``flc_fill_ingress.sv`` line 107, line       A new fill line waits while the write pointer   Caught by ``workload``
+       compare of ``slot_free`` stuck at 1          has wrapped into the other half of the 64
+                                                    pointer values and the read pointer has not,
+                                                    so ``fill_out`` loses a few cycles every 32
+                                                    lines
+7      ``flc_evict_ingress.sv`` line 206,           The line descriptor is written at beat 1        Equivalent (7.4)
+       ``p_beat[0]`` inverted in the descriptor     instead of beat 0
+       write
+9      ``flc_evict_tracker.sv`` line 71, ``pop``    A read that matches tracker entry 16 while it   Caught by ``collide``
+       inverted for entry 16                        is the oldest does not wait, and leaves with
+                                                    the old size
+14     ``flc_evict_egress.sv`` line 60,             ``evict_out_valid`` rises only after a cycle    Caught by
+       ``!evict_out_valid`` stuck at 0 in           with ready high                                 ``backpressure``
+       ``out_take``
+18     ``flc_lru.sv`` line 21, write enable         Replacement bits take the write stage's bit in  Caught by ``misses``
+       inverted                                     every cycle without an update and miss every
+                                                    update, so a lookup that misses moves the
+                                                    choice
+24     ``flc_meta_pipe.sv`` line 615, ``OP_ZERO``   A sweep leaves bits 9:0 of way 0, the field of  Equivalent (7.5)
+       match stuck at 0 for ``c_wdata0``            an invalid line 0, as last read
+110    ``flc_meta_pipe.sv`` line 749, terms of P0   The sweep starts once P3 is empty, up to three  Equivalent (7.6)
+       to P2 in ``pipe_empty`` stuck at 0           cycles early
+=====  ===========================================  ==============================================  =======================
+
+The new cases are those of section 2 for ``workload``, ``misses``,
+``collide`` (moved there from ``corners``, which the slice does not run) and
+``backpressure``. Each caught mutant fails its run with the line below.
+
+::
+
+    5   BENCH FAIL slice 0 took 2400 eviction beats and gave 2328 fill beats in 2400 cycles, not one per cycle (cycle 3419, time 3108000)
+    9   BENCH FAIL slice 1 read_out addr 0880074 size 14, expected size mask 00010000 (cycle 7696, time 6995000)
+    14  BENCH FAIL watchdog: no transfer on any output for too long (cycle 11480, time 10436000)
+    18  BENCH FAIL replacement by fill: slice 0 set 128 did not write back its least recent entry (cycle 6513, time 5920000)
+
+The result of the same command on the current bench is given below.
+
+=======  ========  ========  ==============
+Draw     Caught    Required  Survivors
+=======  ========  ========  ==============
+All      28 of 30  26        No. 7 and 24
+Control  19 of 20  14        No. 110
+=======  ========  ========  ==============
+
+7.4 Evict ingress, slice mutant 7
+---------------------------------
+
+The address and format of a staging slot are written from the beat register
+when it holds beat 0 of the slot's line. With bit 0 of ``p_beat`` inverted the
+write happens when it holds beat 1 instead, at least one cycle later for the
+same line. ``p_addr`` and ``p_format`` load only while ``in_beat`` is 0, so
+between beat 0 and beat 1 they keep the line's own values, and both writes
+store the same data. The packer looks up the format when it issues the line's
+first staging read and the address when beat 0 reaches F2. Both need
+``lines_written`` to have passed the slot, which happens only after beat 3 is
+written, so every lookup for the new line finds the same value. The previous
+line of the slot is looked up for the last time no later than the cycle of
+its ``line_free``, and the new line's first beat is accepted only after that,
+so those lookups come before either write. Every lookup returns the same value
+as in the design, and no output changes.
+
+7.5 Metadata pipeline, slice mutant 24
+--------------------------------------
+
+In the mutated netlist the stuck case match drives only the select of bits 9:0
+of ``c_wdata0``, which are the size, mode and width of line 0 in way 0.
+During a sweep these ten bits keep the last word read from way 0, while the
+tag and every valid and dirty bit are still written as zero. A line's field is
+used only while the line is valid. A read answers from a valid line only,
+write-backs and flush steps send the fields of dirty lines only (dirty needs
+valid), an eviction or a fill install that makes a line valid writes all
+twelve bits of its field, and a merge keeps an invalid line invalid. The
+leftover bits therefore never reach a port.
+
+The ``flush`` case that looks up a dirty word of way 0 just before the
+invalidate passes with this mutant. The fault that it is meant for, the whole
+of way 0 left as the last word read, was tried in a copy of the RTL with the
+project's own Verilator build and fails ``flush`` with the line below.
+
+::
+
+    BENCH FAIL slice 0 read_out addr 0c40190 size 13, expected size mask 00010000 (cycle 9900, time 8999000)
+
+7.6 Invalidate sequencer, slice mutant 110
+------------------------------------------
+
+With the first three terms stuck at 0, ``pipe_empty`` follows ``p3_valid``
+alone, and the sequencer leaves its drain state as soon as P3 is empty, up to
+three cycles before the last operation in flight leaves the pipeline. The
+arbiter takes nothing but zero steps during a sweep and the pipeline never
+stalls, so the first zero step enters P0 behind every operation in flight.
+Each of those reads, forwards, writes and commits as in the design, before any
+zero step writes a set, so every metadata write, flit, read answer and tracker
+pop is the same and comes in the same cycle. What changes is that the input
+readies rise up to three cycles earlier after an invalidate command. The
+specification fixes the sweep only after a reset (input readies high 260
+cycles after the rise), when the pipeline is empty and the mutant changes
+nothing. For a command it requires only that updates already in the pipeline
+finish first, which they still do, and latencies are not part of the
+interface. A port check could tell the mutant apart only by fixing that
+latency, so none was added.

@@ -43,6 +43,16 @@ module flc_meta_agent
   localparam int SLOT_W  = $clog2(STATION_DEPTH);
   localparam int IDX_W   = $clog2(META_MSHRS);
 
+  // Registers power up in any state, so the assertions below wait for the
+  // first reset. The flag exists in simulation only.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Column input buffers
   // --------------------------------------------------------------------------
@@ -89,7 +99,7 @@ module flc_meta_agent
 
     // the sender holds a credit for every flit it sends
     always_ff @(posedge clk) begin
-      if (rst_n && push) begin
+      if (reset_seen && rst_n && push) begin
         assert (fill_level[c] < (SLOT_W + 1)'(STATION_DEPTH) || pop[c]);
       end
     end
@@ -333,7 +343,7 @@ module flc_meta_agent
   assign rsp_take = meta_rsp_valid && meta_rsp_ready;
 
   always_ff @(posedge clk) begin
-    if (rst_n && rsp_take) begin
+    if (reset_seen && rst_n && rsp_take) begin
       assert (int'(meta_rsp_tag) < META_MSHRS
               && entry_state[IDX_W'(meta_rsp_tag)] == ENTRY_READING);
     end
@@ -399,7 +409,7 @@ module flc_meta_agent
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && up_credit_in[c]) begin
+      if (reset_seen && rst_n && up_credit_in[c]) begin
         assert (up_credits[c] < 3'(STATION_DEPTH) || send[c]);
       end
     end

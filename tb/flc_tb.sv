@@ -112,6 +112,7 @@ module flc_tb;
   bit          read_follows_evict;
   bit          evict_over_read;
   bit          rsp_hold;
+  bit          sinks_wait_valid;
   bit          trace;
 
   // configuration as the bench believes it
@@ -690,9 +691,15 @@ module flc_tb;
       read_in_addr[s] <= rd_busy[s] ? rd_cur[s] : 26'h0;
 
       // sinks
-      evict_out_ready[s] <= chance(evict_sink_pct);
-      fill_out_ready[s] <= chance(fill_sink_pct);
-      read_out_ready[s] <= chance(read_sink_pct);
+      if (sinks_wait_valid) begin
+        evict_out_ready[s] <= evict_out_valid[s] && !evict_out_ready[s];
+        fill_out_ready[s] <= fill_out_valid[s] && !fill_out_ready[s];
+        read_out_ready[s] <= read_out_valid[s] && !read_out_ready[s];
+      end else begin
+        evict_out_ready[s] <= chance(evict_sink_pct);
+        fill_out_ready[s] <= chance(fill_sink_pct);
+        read_out_ready[s] <= chance(read_sink_pct);
+      end
     end
   endtask
 
@@ -794,7 +801,10 @@ module flc_tb;
         responses.push_back(response);
       end
     end
-    meta_req_ready <= chance(mem_ready_pct);
+    if (sinks_wait_valid)
+      meta_req_ready <= meta_req_valid && !meta_req_ready;
+    else
+      meta_req_ready <= chance(mem_ready_pct);
 
     // responses in order of their due cycles
     if (meta_rsp_valid && meta_rsp_ready) begin
@@ -1040,6 +1050,7 @@ module flc_tb;
     read_follows_evict = 0;
     evict_over_read = 0;
     rsp_hold = 0;
+    sinks_wait_valid = 0;
   endtask
 
   // ================================================================ tests

@@ -29,8 +29,10 @@ task automatic test_workload();
   end
   $display("window of %0d cycles: evict_in beats %p, fill_out beats %p", window_cycles, window_evict, window_fill);
   $display("FIGURE l2_beat_rate_pct %0.2f", lowest);
-  if (lowest < 90.0)
-    fail($sformatf("L2 beat rate %0.2f%% is far below one beat per cycle", lowest));
+  for (int s = 0; s < 8; s++)
+    if (window_evict[s] != window_cycles || window_fill[s] != window_cycles)
+      fail($sformatf("slice %0d took %0d eviction beats and gave %0d fill beats in %0d cycles, not one per cycle",
+                     s, window_evict[s], window_fill[s], window_cycles));
   drain("workload");
   check_counters("workload", 0);
 endtask
@@ -41,6 +43,8 @@ endtask
 task automatic check_counters(input string where, input int offset = 0);
   logic [31:0] value;
   logic [31:0] expected;
+  logic [31:0] after;
+  logic [25:0] known;
   int          select;
   for (int s = 0; s < 8; s++) begin
     select = (s + offset) % 8;
@@ -61,6 +65,20 @@ task automatic check_counters(input string where, input int offset = 0);
                      slice_mem_reads[s], reads_accepted[s]));
     if (value !== expected)
       fail($sformatf("%s: status select %0d of slice %0d read %h, expected %h", where, select, s, value, expected));
+
+    // The hit count is only bounded above, so one read of a line just written
+    // must also move it by exactly one.
+    if (select == 5) begin
+      known = {16'h3E00, 8'd77, 2'd3};
+      ev_queue[s].push_back(sized_line(known, 13));
+      drain($sformatf("%s: line for a known hit", where));
+      rd_queue[s].push_back(known);
+      drain($sformatf("%s: known hit", where));
+      wait_memory_quiet();
+      reg_read_word(REG_STATUS, after);
+      if (after !== value + 32'd1)
+        fail($sformatf("%s: slice %0d hit count went from %0d to %0d for one hit", where, s, value, after));
+    end
   end
   reg_write_word(REG_STATUS_SEL, 32'd12 | (32'(offset % 8) << STATUS_SLICE_LSB));
   reg_expect(REG_STATUS, 32'h0, $sformatf("%s: unused status select", where));
@@ -236,7 +254,68 @@ task automatic test_misses();
   l2_wait(3000);
   drain("misses");
   read_back_all();
+  replace_by_fill();
   check_counters("misses", 3);
+endtask
+
+// Both ways of a set are filled and the first entry is touched by a read. A
+// read of a third entry then misses, and its fill must displace the second
+// entry. The lookup that missed must not count as a use of either way.
+task automatic replace_by_fill();
+  logic [25:0] first  [8][16];
+  logic [25:0] second [8][16];
+  logic [25:0] third  [8][16];
+
+  mem_latency = 20;
+  mem_jitter = 0;
+  for (int s = 0; s < 8; s++)
+    for (int k = 0; k < 16; k++) begin
+      first[s][k] = {16'h3000, 8'(128 + 8 * k + s), 2'(k)};
+      second[s][k] = {16'h3001, 8'(128 + 8 * k + s), 2'(k + 1)};
+      third[s][k] = {16'h3002, 8'(128 + 8 * k + s), 2'(k + 2)};
+      ev_queue[s].push_back(sized_line(first[s][k], 13));
+      ev_queue[s].push_back(sized_line(second[s][k], 14));
+    end
+  drain("both ways filled");
+
+  mem_read_log.delete();
+  for (int s = 0; s < 8; s++)
+    for (int k = 0; k < 16; k++)
+      rd_queue[s].push_back(first[s][k]);
+  drain("first entry touched");
+  if (mem_read_log.size() != 0)
+    fail($sformatf("replacement by fill: %0d reads of resident lines missed", mem_read_log.size()));
+
+  // the third entry comes in through a miss and its fill
+  mem_write_log.delete();
+  for (int s = 0; s < 8; s++)
+    for (int k = 0; k < 16; k++)
+      rd_queue[s].push_back(third[s][k]);
+  drain("third entry filled");
+  wait_memory_quiet();
+  for (int s = 0; s < 8; s++)
+    for (int k = 0; k < 16; k++) begin
+      if (!mem_write_log.exists({3'(s), second[s][k][25:2]}))
+        fail($sformatf("replacement by fill: slice %0d set %0d did not write back its least recent entry",
+                       s, second[s][k][9:2]));
+      if (mem_write_log.exists({3'(s), first[s][k][25:2]}))
+        fail($sformatf("replacement by fill: slice %0d set %0d wrote back its touched entry", s, first[s][k][9:2]));
+    end
+  if (mem_write_log.size() != 8 * 16)
+    fail($sformatf("replacement by fill: %0d entries written back, expected %0d", mem_write_log.size(), 8 * 16));
+
+  mem_read_log.delete();
+  for (int s = 0; s < 8; s++)
+    for (int k = 0; k < 16; k++) begin
+      rd_queue[s].push_back(first[s][k]);
+      rd_queue[s].push_back(second[s][k]);
+    end
+  drain("touched and displaced");
+  for (int s = 0; s < 8; s++)
+    for (int k = 0; k < 16; k++) begin
+      expect_memory_reads("replacement by fill, touched", s, first[s][k], 0);
+      expect_memory_reads("replacement by fill, displaced", s, second[s][k], 1);
+    end
 endtask
 
 // ---------------------------------------------------------------- miss tracking and chains full
@@ -318,6 +397,11 @@ task automatic test_collide();
   read_follows_evict = 0;
   drain("collisions");
   read_back_all();
+
+  mem_latency = 20;
+  mem_jitter = 20;
+  held_reads(0);
+  held_reads(1);
 endtask
 
 // ---------------------------------------------------------------- fills against written lines
@@ -421,6 +505,7 @@ endtask
 // ---------------------------------------------------------------- flush and invalidate
 task automatic test_flush();
   logic [31:0] status;
+  logic [25:0] looked_up [8];
   mem_latency = 100;
   mem_jitter = 100;
   tag_count = 6;
@@ -450,6 +535,18 @@ task automatic test_flush();
   traffic(1, 0, 1);
   l2_wait(1200);
   drain("before invalidate");
+
+  // The last lookup before the command reads a dirty word of way 0. The sweep
+  // must write zero over it and not that word into every set.
+  for (int s = 0; s < 8; s++) begin
+    looked_up[s] = {16'(16'h3100 + s), 8'(100 + s), 2'd0};
+    ev_queue[s].push_back(sized_line(looked_up[s], 13));
+  end
+  drain("line before invalidate");
+  for (int s = 0; s < 8; s++)
+    rd_queue[s].push_back(looked_up[s]);
+  drain("lookup before invalidate");
+
   // the sweep is watched from before the command is written
   fork
     reg_write_word(REG_CMD, 32'd1 << CMD_INVALIDATE);
@@ -469,6 +566,11 @@ task automatic test_flush();
     end
   join
   sizes_from_memory();
+  for (int s = 0; s < 8; s++) begin
+    rd_queue[s].push_back(looked_up[s]);
+    rd_queue[s].push_back({looked_up[s][25:10], 8'(150 + s), 2'd0});
+  end
+  drain("lookup after invalidate");
   read_back_all();
 
   // invalidate while reads and fills stream, so the sweep waits for a busy pipeline
@@ -554,7 +656,13 @@ task automatic test_backpressure();
   fill_sink_pct = 100;
   read_sink_pct = 100;
   l2_wait(400);
-  drain("backpressure");
+
+  // Every sink, the memory port included, raises ready only after it sees
+  // valid, so an output that waits for ready before it offers would stop.
+  sinks_wait_valid = 1;
+  l2_wait(600);
+  drain("sinks waiting for valid");
+  sinks_wait_valid = 0;
   read_back_all();
   check_counters("backpressure", 6);
 endtask
@@ -662,8 +770,8 @@ task automatic replace_sets(input int round);
 endtask
 
 // Lines already in the metadata are evicted again behind a stopped evict_out,
-// so 30 lines per slice wait in the tracker, and each is then read. Two
-// batches cover 50 consecutive tracker slots.
+// so 30 lines per slice wait in the tracker, and each is then read. The held
+// lines of the two batches take all 40 tracker entries between them.
 task automatic held_reads(input int batch);
   logic [25:0] held [8][30];
   int          old_size;
@@ -822,8 +930,6 @@ task automatic test_corners();
     fill_burst(round);
   for (int round = 0; round < 3; round++)
     masked_reads(round);
-  held_reads(0);
-  held_reads(1);
   reg_write_word(REG_CMD, 32'd1 << CMD_INVALIDATE);
   wait_accepting();
   sizes_from_memory();
