@@ -517,6 +517,11 @@ north and south edges, configuration, status, reset and scan on the east edge,
 and ``clk_l2`` on M6 at the centre. The chain pins line up vertically, so each hop is a straight wire across the
 channel.
 
+The west SRAMs stand 15.7 um from the core's west edge. The channel between
+them and that edge has no rows, so it takes no cells. Logic placed there had
+its other end at the SRAM's east pins, and its nets overflowed global routing
+over the SRAM.
+
 9.3 Routing layers
 ------------------
 

@@ -111,3 +111,54 @@ run without a pass line also fails. The check has not run on the routed
 netlists (``6_final.v``) yet. The SRAM models leave the memory unchanged when
 a write has an unknown address or write enable, so such a write is not seen.
 Traffic after reset and a reset of one clock domain alone are not simulated.
+
+Routed slice
+============
+
+The checks below ran on the routed slice after ``make slice-eco-ties``
+(``runs/slice_eco_ties.rst``).
+
+The scan shift simulation (``make scan-shift``, ``6_final.v`` with the
+chain list of the stitching) flushed every chain::
+
+  chain length inverting  bits errors
+      0    889         1    65      0
+      1    890         0    64      0
+  ...
+  SCAN SHIFT PASS: 16 chains, 14235 flops, 954 cycles
+
+The four-state simulation of the routed slice netlist alone
+(``scripts/fourstate_sim.sh --slice .../6_final.v``) passes::
+
+  FOURSTATE PASS: flc_slice, 11 control outputs, 1000 cycles after reset, 0 failing
+
+``scripts/layout_shares.py`` on the slice's databases and on the top's tree
+database (``4_cts.odb`` given as the final one) reads:
+
+=========  ===========  ===================  ============================  ===========
+Level      Database     Utilization          Hold cells, share of area     SLVT share
+=========  ===========  ===================  ============================  ===========
+flc_slice  synthesis    52.4% (pass)         none                          4.8% (pass)
+flc_slice  routed       65.0%                20,636 cells, 12.4% (fail)    3.9% (pass)
+flc_top    placed       82.9%                none                          1.9% (pass)
+flc_top    after tree   83.4%                18,668 cells, 25.0% (fail)    1.8% (pass)
+=========  ===========  ===================  ============================  ===========
+
+The floorplan and scan check on the routed slice fails one item, the
+utilization band of 45 to 65% that it holds for placement::
+
+  FAIL  utilization            65.0% of the core, band 45-65%
+
+Its other twelve items pass (macro orientation, keep-outs, pin sides, west
+pin field, clock pin, scan flops and chains, routing layers, supply pins).
+
+Flat timing (``scripts/flat_timing.py``) has not run, since it reads the
+sign-off runs' netlists and parasitics of both levels and the top is not
+routed. Its Tcl part was tried on the synthesized netlists without
+parasitics, which only showed that it reads, links and reports. Given a
+top folder with no parasitics it exits 1::
+
+  flat_timing: FAIL, 0 slow SPEF files in build/signoff/nonexistent/parasitics
+
+The top's scan chains through the slices have no shift simulation yet, and
+the four-state check has not run on a routed top.

@@ -100,7 +100,20 @@ time::
 
   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: htree_tap_4_out
 
-The run was stopped. The top has no routed database, GDS or sign-off run.
+The run was stopped. A scratch global route of the same database with
+every rule taken off and ``-allow_congestion`` (10 extra iterations) ended
+with 4,679 overflowing edges, nearly all vertical::
+
+  M3              2040319        721865           35.38%             0 /  4 / 3376
+  M5              1504571        409289           27.20%             0 /  3 / 851
+  M7              1079475        142326           13.18%             0 /  3 / 340
+  Total           8849539       1647472           18.62%             3 / 11 / 4679
+
+Of its 3,880 boxes, 1,201 lie over the agent's fence (x 175 to 225 um,
+y 100 to 150 um), a column 21.6 um wide and 100 um tall that holds 2,544
+registers and takes the logic around them, so its nets run vertically on M3
+and M5. The agent's fence needs the spine's full width and less height. The
+top has no routed database, GDS or sign-off run.
 
 5 Not checked
 =============
