@@ -21,3 +21,4 @@ slice_route_r1,flc_slice,route,-17.9,-245.9,-53.0,0,0,19845,detailed route 0 vio
 slice_eco_ties,flc_slice,eco,,,,,,,tie cells restored on the routed database from the floorplan database's tie levels; incremental route
 top_cts_r1,flc_top,cts,-74.8,-1689,-9.4,,,256358,H-tree as a flow stage with three band subtrees; taps 356.2 to 356.8 ps; top registers 593.9 to 695.8 ps; 18668 hold buffers (25% of top cell area)
 top_grt_r1,flc_top,grt,,,,not converged,,,4090 congested boxes after five extra iterations around the agent and on the H-tree branches over the slices; router dropping H-tree rules; stopped
+slice_signoff_r1,flc_slice,signoff,-17.9,,-53.0,0,0,19845,23 checks pass; open slack (setup and hold), clocks (slew at TT), electrical (scan_en slew and scan_out port buffers); IR 0.49%; power 41.9 mW

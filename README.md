@@ -19,8 +19,8 @@ The specification is `doc/specification.rst`, the ports and registers are in
 plan is `doc/verification.rst`.
 
 **The design is not signed off.** The slice is routed to GDS and has had a
-whole sign-off run, which fails on slack, electrical rules, clock slew and
-mutants. The top has its clock trees but does not yet route, so it has no
+whole sign-off run, which leaves slack, electrical rules and clock slew
+open. The top has its clock trees but does not yet route, so it has no
 GDS and no sign-off run, and flat timing has not run.
 
 ## RTL freeze
@@ -99,14 +99,14 @@ equivalent survivor, line and branch coverage after three written exclusions
 level and mode, both levels placed within 5% of the period, the slice routed
 to GDS with its views for the top (one session a corner), and the top's
 clock trees as a flow stage (H-tree with a tap spread of 0.6 ps). The
-slice's whole sign-off run passes 22 checks, among them equivalence, LVS,
-DRC, routing, IR drop (0.49%) and power (41.9 mW), and the scan shift
-simulation and the four-state check pass on its routed netlist.
+slice's whole sign-off run passes 23 checks, among them gate-level runs of
+the bench, equivalence, LVS, DRC, routing, IR drop (0.49%) and power
+(41.9 mW), and the scan shift simulation and the four-state check pass on
+its routed netlist.
 
 Open, with the reason in `signoff/pending`: the slice's setup (-17.9 ps) and
 hold (-53.0 ps) misses, its scan-enable and clock slews, its scan_out port
-buffers, its gate-level runs from registers started at ones, its hold-buffer
-share, the top's global route (its agent fence is too narrow), GDS and
+buffers, its hold-buffer share, the top's global route (its agent fence is too narrow), GDS and
 sign-off run, the insertion delay and flat skew (the H-tree and the slice
 trees together are over both limits), flat timing, the top's scan shift
 simulation and its four-state check on a routed netlist.
