@@ -54,13 +54,19 @@ sim: sim-build
 	done; exit $$fail
 
 # ---------------------------------------------------------------- own checks
-.PHONY: scan-shift fourstate
+.PHONY: scan-shift scan-shift-top fourstate
 scan-shift:
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) \
 	  --chains $(SCAN_CHAINS) --work build/scan_shift
 
 SCAN_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 SCAN_CHAINS  ?= $(SLICE_RESULTS)/scan_chains.txt
+
+# The top's chains run through all eight slices (about 35 minutes, 8 GB).
+scan-shift-top:
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(TOP_RESULTS)/6_final.v \
+	  --chains $(TOP_RESULTS)/scan_chains.txt --slice-netlist $(SLICE_RESULTS)/6_final.v \
+	  --slice-chains $(SLICE_RESULTS)/scan_chains.txt --work build/scan_shift_top
 
 fourstate:
 	scripts/fourstate_sim.sh --slice $(SLICE_RESULTS)/6_final.v --top $(TOP_RESULTS)/6_final.v --work build/fourstate
@@ -82,11 +88,26 @@ ci-layout: slice-check
 # ---------------------------------------------------------------- sign-off
 # Every level from the committed sources to GDS, the sign-off command on
 # each level and the own checks. Builds stop at the first failure; the
-# checks all run, and any failure fails the target.
+# checks all run, and any failure fails the target. The slice's sign-off
+# run stands beside the top's flow, which needs only the slice's views.
 .PHONY: signoff signoff-build signoff-checks own-checks flat-timing
 
-signoff: signoff-build
-	$(MAKE) signoff-checks
+signoff:
+	$(MAKE) slice-final
+	$(MAKE) slice-views SLICE_VIEW_STAGE=6_final
+	@mkdir -p build/signoff; status=0; built=1; \
+	signoff run signoff/flc_slice.toml --out build/signoff/flc_slice > build/signoff/flc_slice.log 2>&1 & slice_run=$$!; \
+	$(MAKE) top-final || built=0; \
+	wait $$slice_run || status=1; \
+	tail -n 40 build/signoff/flc_slice.log; \
+	if [ $$built -eq 1 ]; then \
+	  signoff run signoff/flc_top.toml --out build/signoff/flc_top || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	else \
+	  echo "signoff: the top did not build, so its sign-off run and the own checks were not run"; \
+	  status=1; \
+	fi; \
+	exit $$status
 
 signoff-build:
 	$(MAKE) slice-final
@@ -100,8 +121,10 @@ signoff-checks:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# The top's shift simulation, the longest of them, runs beside the rest.
 own-checks:
-	@status=0; \
+	@status=0; mkdir -p build; \
+	$(MAKE) scan-shift-top > build/scan_shift_top.log 2>&1 & shift_run=$$!; \
 	python3 scripts/check_floorplan.py --config flow/flc_slice/config.mk \
 	  --odb $(SLICE_RESULTS)/6_final.odb || status=1; \
 	python3 scripts/layout_shares.py --level flc_slice --utilization 52 \
@@ -113,6 +136,8 @@ own-checks:
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	wait $$shift_run || status=1; \
+	tail -n 24 build/scan_shift_top.log; \
 	exit $$status
 
 # Flat timing across both levels, on the netlists and parasitics that the

@@ -66,8 +66,9 @@ export PDN_TCL             = flow/flc_top/pdn.tcl
 # is read with make top-timing instead.
 export SKIP_REPORT_METRICS    = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
-# Scan chains are stitched by location once the flops are placed.
-export POST_GLOBAL_PLACE_TCL  = flow/scripts/top_scan_stitch.tcl
+# Scan chains are stitched by location once the flops are placed, and the
+# south bus relays are lined up over their station registers.
+export POST_GLOBAL_PLACE_TCL  = flow/flc_top/bus_align.tcl
 export POST_RESIZE_TCL        = flow/scripts/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL  = flow/scripts/connect_supplies.tcl
 export MIN_ROUTING_LAYER      = M2

@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 # The box shrinks to whole sites and rows. The legalizer puts a cell on the
 # site grid, so a fence edge inside a site leaves the cells of that site
 # column or row partly outside, and the placement check then fails them.
-proc fence {name box patterns} {
+proc fence {name box patterns {members {}}} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set row    [lindex [$block getRows] 0]
@@ -64,7 +64,14 @@ proc fence {name box patterns} {
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region $name]
   set count 0
+  foreach inst $members {
+    $group addInst $inst
+    incr count
+  }
   foreach inst [$block getInsts] {
+    if { [llength $patterns] == 0 } {
+      break
+    }
     foreach pattern $patterns {
       if { [regexp "^${pattern}\[./\]" [$inst getName]] } {
         $group addInst $inst
@@ -89,17 +96,63 @@ set middle_y  [expr {$die_height / 2.0}]
 # sees the same three hops.
 fence u_bus_north [list $spine_x1 [expr {$die_height - 38.0}] $spine_x2 [expr {$die_height - 22.0}]] u_bus_north
 fence u_bus_mid   [list $spine_x1 [expr {$middle_y - 8.0}]    $spine_x2 [expr {$middle_y + 8.0}]]    u_bus_mid
-fence u_bus_south [list $spine_x1 22.0                        $spine_x2 38.0]                        u_bus_south
+
+# ---------------------------------------------------------------- south bus relay
+# The bus and the agent could not share the spine's vertical tracks south
+# of the split channel between rows 2 and 3. Below that channel the bus
+# runs on M7 over slices 3 and 7, which the plan gives it, and the south
+# station stands in the south strip in two halves, each above its half of
+# the bus_out pins (pins.tcl), 28 to 62 um from the centre line. A relay
+# buffer for each bit in the split channel drives the M7 run. The
+# run's net is kept from the resizer, which would put repeaters over the
+# slice for the legalizer to throw far away.
+set split_y1   [ord::dbu_to_microns [[[$block findInst u_slice3] getBBox] yMax]]
+set split_y2   [ord::dbu_to_microns [[[$block findInst u_slice2] getBBox] yMin]]
+set south_edge [ord::dbu_to_microns [[[$block findInst u_slice3] getBBox] yMin]]
+set relay_cell [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set relays     {west {} east {}}
+set stations   {west {} east {}}
+for {set bit 0} {$bit < 544} {incr bit} {
+  set station [$block findInst "u_bus_south.bus_out\\\[$bit\\\]\$_DFF_P_"]
+  if { $station eq "NULL" } {
+    utl::error FLW 933 "macros: south station register of bus bit $bit not found"
+  }
+  set input  [$station findITerm D]
+  set source [$input getNet]
+  set relay  [odb::dbInst_create $block $relay_cell bus_relay_$bit]
+  set run    [odb::dbNet_create $block bus_relay_$bit]
+  [$relay findITerm A] connect $source
+  [$relay findITerm Y] connect $run
+  $input disconnect
+  $input connect $run
+  $run setDoNotTouch 1
+  set side [expr {$bit < 272 ? "west" : "east"}]
+  dict lappend relays   $side $relay
+  dict lappend stations $side $station
+}
+set centre_x [expr {[ord::dbu_to_microns [$die dx]] / 2.0}]
+set west_x1  [expr {$centre_x - 62.0}]
+set west_x2  [expr {$centre_x - 28.0}]
+set east_x1  [expr {$centre_x + 28.0}]
+set east_x2  [expr {$centre_x + 62.0}]
+fence bus_relay_west   [list $west_x1 [expr {$split_y1 + 1.0}] $west_x2 [expr {$split_y2 - 1.0}]]   {} [dict get $relays west]
+fence bus_relay_east   [list $east_x1 [expr {$split_y1 + 1.0}] $east_x2 [expr {$split_y2 - 1.0}]]   {} [dict get $relays east]
+fence u_bus_south_west [list $west_x1 3.78 $west_x2 [expr {$south_edge - 1.2}]] {} [dict get $stations west]
+fence u_bus_south_east [list $east_x1 3.78 $east_x2 [expr {$south_edge - 1.2}]] {} [dict get $stations east]
 
 # The agent serves the metadata port and the chain ends of slices 3 and 7
-# at the south edge. Its registers are fenced above the south station,
-# since unfenced they follow the status reads up the spine, and its logic,
-# which flat synthesis leaves unnamed, settles around the fence. The
-# register path sits under its north edge pins. Both fences leave 6 um of
-# spine free on each side for the tie cells and row logic at the slices'
-# spine pins, which the legalizer could not otherwise reach.
+# at the south edge. Its registers are fenced at the south end of the
+# spine, since unfenced they follow the status reads up the spine, and its
+# logic, which flat synthesis leaves unnamed, settles around the fence.
+# With the bus over the slices there, the fence takes the spine's width
+# less 3 um on each side. Fenced in the south strip instead, the agent's
+# nets overflowed the strip's horizontal tracks.
+fence u_agent [list [expr {$spine_x1 + 3.0}] [expr {$south_edge + 3.0}] [expr {$spine_x2 - 3.0}] [expr {$south_edge + 83.0}]] u_agent
+
+# The register path sits under its north edge pins. Its fence leaves 6 um
+# of spine free on each side for the tie cells and row logic at the
+# slices' spine pins, which the legalizer could not otherwise reach.
 set inner_x1 [expr {$spine_x1 + 6.0}]
 set inner_x2 [expr {$spine_x2 - 6.0}]
-fence u_agent    [list $inner_x1 40.0 $inner_x2 140.0] u_agent
 fence u_register [list $inner_x1 [expr {$die_height - 140.0}] $inner_x2 [expr {$die_height - 40.0}]] \
   {u_reg_port u_reg_bridge u_reg_file}

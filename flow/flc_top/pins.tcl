@@ -84,8 +84,11 @@ place_across [ports_matching {clk_reg rst_reg_n reg_req reg_write reg_addr reg_w
   north [expr {$spine_x + 30.0}] 0.192
 
 # ---------------------------------------------------------------- south
-# The bus leaves below the spine, beside the metadata memory port.
-place_across [ports_matching {bus_out}] south [expr {$spine_x - 272 * 0.096}] 0.096
+# The bus leaves in two halves under the south station's two halves in the
+# strip, and the metadata memory port sits between them, under the agent.
+set bus_out [ports_matching {bus_out}]
+place_across [lrange $bus_out 0 271]   south [expr {$spine_x - 58.0}] 0.096
+place_across [lrange $bus_out 272 end] south [expr {$spine_x + 32.0}] 0.096
 place_across [ports_matching {meta_req_valid meta_req_ready meta_req_write meta_req_tag meta_req_addr
                               meta_req_data meta_req_mask meta_rsp_valid meta_rsp_ready meta_rsp_tag
-                              meta_rsp_data}] south [expr {$spine_x + 30.0}] 0.192
+                              meta_rsp_data}] south [expr {$spine_x - 18.4}] 0.192

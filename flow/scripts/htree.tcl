@@ -217,8 +217,16 @@ foreach column {west east} line_x [list $west_x $east_x] first {0 4} {
 # The top's registers stand along the whole spine, and one subtree from the
 # centre clocked its north end 130 ps after its middle. The spine is cut
 # into three bands at the split channels, and each band's registers hang on
-# a root of their own at their mean height, fed from the centre over M7 by
-# repeaters. Each band is balanced on its own in top_post_cts.tcl.
+# a root of their own at their mean height.
+#
+# A band root fed from the centre over the spine reached the slices' mean
+# arrival at SS but was 39 ps early at FF, since the taps' long M6 and M7
+# wires do not speed up with the cells while the subtree's buffers do. Each
+# root is therefore fed from a tap net: a feed buffer beside the tap buffer
+# in the split channel drives M6 to the spine, where a corner buffer drives
+# M7 to the root. The root then starts from the taps' arrival with the
+# same mix of wire and cell delay, and the rest of the slices' latency is
+# made of cells on both sides. Each band is balanced in top_post_cts.tcl.
 set band_sinks [dict create north {} middle {} south {}]
 foreach iterm $top_sinks {
   set y [lindex [pin_xy $iterm] 1]
@@ -231,9 +239,17 @@ foreach iterm $top_sinks {
   }
 }
 
+# band, tap that feeds it, the tap's column line, its split channel, and
+# the side of the channel that the feed buffer takes (away from the tap row)
+set band_feeds [list \
+  north  0 $west_x $north_y  0.81 \
+  middle 6 $east_x $south_y  0.81 \
+  south  3 $west_x $south_y -0.81]
+set tap_of [dict create {*}$taps]
+
 set root_x [expr {$spine_x + 3.0}]
 set subtree_roots {}
-foreach band {north middle south} {
+foreach {band tap line_x split_y side} $band_feeds {
   set sinks [dict get $band_sinks $band]
   if { [llength $sinks] == 0 } {
     continue
@@ -244,17 +260,22 @@ foreach band {north middle south} {
   }
   set root_y [expr {$total / [llength $sinks]}]
 
-  set net   $centre_net
-  set span  [expr {$root_y - $middle_y}]
+  set feed_y [expr {$split_y + $side}]
+  set net [clock_buffer htree_feed_$band $tree_cell $line_x $feed_y [dict get $tap_of $tap]]
+  lappend tree_nets $net
+  set net [clock_buffer htree_top_${band}_0 $tree_cell $root_x $feed_y $net]
+  lappend tree_nets $net
+  set span  [expr {$root_y - $feed_y}]
   set steps [expr {max(1, int(ceil(abs($span) / $spine_step)))}]
   for {set step 1} {$step < $steps} {incr step} {
-    set net [clock_buffer htree_top_${band}_$step $tree_cell $root_x [expr {$middle_y + $step * $span / $steps}] $net]
+    set net [clock_buffer htree_top_${band}_$step $tree_cell $root_x [expr {$feed_y + $step * $span / $steps}] $net]
     lappend tree_nets $net
   }
   set root_net [clock_buffer htree_top_$band $subtree_cell $root_x $root_y $net]
   move_pins $sinks $root_net
   lappend subtree_roots $band htree_top_$band
-  utl::info FLW 954 [format "htree: %d %s sinks on %s at y %.1f" [llength $sinks] $band [$root_net getName] $root_y]
+  utl::info FLW 954 [format "htree: %d %s sinks on %s at y %.1f, fed from tap %d" \
+                       [llength $sinks] $band [$root_net getName] $root_y $tap]
 }
 set ::htree_bands [list $north_y $south_y]
 set ::htree_subtree_roots $subtree_roots
@@ -297,4 +318,5 @@ set ::env(CTS_ARGS) [list -clk_nets [concat $subtree_nets $reg_nets] \
                        -sink_clustering_enable -sink_clustering_max_diameter 50 \
                        -distance_between_buffers 80 -balance_levels -apply_ndr none]
 set ::htree_slice_latency $slice_latency
+set ::htree_slice_view $slice_view
 utl::info FLW 957 "htree: tree builder on [llength $subtree_nets] clk_l2 and [llength $reg_nets] clk_reg nets"

@@ -55,7 +55,47 @@ foreach index {0 1 2 3 4 5 6 7} {
 }
 set target [expr {$tap_total / 8.0 + $::htree_slice_latency}]
 
+# ---------------------------------------------------------------- balance
+# Each band is first delayed at its root until nine tenths of its leaf nets
+# (the clock buffer or gate that drives registers) reach the target. The
+# tree builder leaves the registers behind clock gates up to 100 ps after
+# the others, so the early leaves are then delayed on their own, ahead of
+# their drivers, in three passes with the parasitics estimated again
+# between them. A leaf after the target is left alone.
 set delay_cell BUFx4f_ASAP7_75t_L
+set leaf_cell  BUFx2_ASAP7_75t_L
+set leaf_step  20.0
+
+proc leaf_driver {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net   [$iterm getNet]
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      return [list [$net getName] [$other getInst]]
+    }
+  }
+  return [list [$net getName] NULL]
+}
+
+proc leaf_means {pins} {
+  set groups [dict create]
+  foreach pin $pins {
+    lassign [leaf_driver $pin] net driver
+    dict lappend groups $net $pin
+    set ::leaf_driver_of($net) $driver
+  }
+  set means [dict create]
+  dict for {net members} $groups {
+    dict set means $net [band_mean $members]
+  }
+  return $means
+}
+
+proc ninth_decile {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+}
+
 foreach {band root} $::htree_subtree_roots {
   if { ![dict exists $band_pins $band] } {
     continue
@@ -66,9 +106,10 @@ foreach {band root} $::htree_subtree_roots {
   set pad_y [ord::dbu_to_microns $root_y]
   set pads 0
   while { 1 } {
-    set mean [band_mean $pins]
-    utl::info FLW 955 [format "htree: %s band register mean %.1f ps, target %.1f ps" $band $mean $target]
-    if { $mean > $target - 10.0 || $pads >= 16 } {
+    set decile [ninth_decile [dict values [leaf_means $pins]]]
+    utl::info FLW 955 [format "htree: %s band leaf ninth decile %.1f ps, mean %.1f ps, target %.1f ps" \
+                         $band $decile [band_mean $pins] $target]
+    if { $decile > $target - 5.0 || $pads >= 24 } {
       break
     }
     set root_net [[[$block findInst $root] findITerm A] getNet]
@@ -78,6 +119,69 @@ foreach {band root} $::htree_subtree_roots {
     incr pads
     estimate_parasitics -placement
   }
+}
+
+set leaf_pads 0
+foreach pass {1 2 3} {
+  dict for {band pins} $band_pins {
+    dict for {net mean} [leaf_means $pins] {
+      set driver $::leaf_driver_of($net)
+      if { $driver eq "NULL" || $mean > $target - 10.0 } {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if { [string match BUF* $master] } {
+        set input A
+      } elseif { [string match ICG* $master] } {
+        set input CLK
+      } else {
+        continue
+      }
+      set count [expr {min(4, int(($target - $mean) / $leaf_step))}]
+      lassign [$driver getLocation] driver_x driver_y
+      for {set pad 0} {$pad < $count} {incr pad} {
+        set in_net [[$driver findITerm $input] getNet]
+        set name ${net}_leafpad_${pass}_$pad
+        insert_buffer -buffer_cell $leaf_cell -net [$in_net getName] \
+          -load_pins [$driver getName]/$input \
+          -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+          -buffer_name $name -net_name $name
+        incr leaf_pads
+      }
+    }
+  }
+  estimate_parasitics -placement
+  foreach {band root} $::htree_subtree_roots {
+    if { [dict exists $band_pins $band] } {
+      set pins [dict get $band_pins $band]
+      set values [dict values [leaf_means $pins]]
+      utl::info FLW 959 [format "htree: %s band after leaf pass %d, leaves %.1f to %.1f ps, mean %.1f ps, %d leaf pads" \
+                           $band $pass [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                           [band_mean $pins] $leaf_pads]
+    }
+  }
+}
+
+# ---------------------------------------------------------------- fast corner
+# Early arrivals (the fast corner with its early derate) of the taps plus
+# the slice's fast latency, against the top's registers, as a check on
+# the balance that the SS figures above set.
+regsub {_slow\.lib$} $::htree_slice_view {_fast.latency} fast_file
+if { $::htree_slice_view ne "" && [file exists $fast_file] } {
+  set handle [open $fast_file]
+  lassign [gets $handle] clock_name fast_latency
+  close $handle
+  set tap_total 0.0
+  foreach index {0 1 2 3 4 5 6 7} {
+    set tap_total [expr {$tap_total + [get_property [get_pins u_slice$index/clk_l2] arrival_min_rise]}]
+  }
+  set early_total 0.0
+  set early_pins [top_register_pins]
+  foreach pin $early_pins {
+    set early_total [expr {$early_total + [get_property $pin arrival_min_rise]}]
+  }
+  utl::info FLW 960 [format "htree: early taps plus fast slice latency %.1f ps, top registers' early mean %.1f ps" \
+                       [expr {$tap_total / 8.0 + $fast_latency}] [expr {$early_total / [llength $early_pins]}]]
 }
 
 set arrivals {}
