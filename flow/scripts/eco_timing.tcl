@@ -88,7 +88,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set buffered 0
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [string match BUF* [[$iterm getInst] getMaster] getName]] } {
+    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
       set buffered 1
     }
   }
