@@ -126,7 +126,7 @@ foreach pin [all_registers -clock_pins] {
   set inst   [$driver getInst]
   set master [[$inst getMaster] getName]
   if { [dict exists $larger $master] && [lsearch $sized [$inst getName]] < 0 } {
-    replace_cell [get_cells [$inst getName]] [get_lib_cells */[dict get $larger $master]]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[dict get $larger $master]] 0]
     lappend sized [$inst getName]
   }
 }
