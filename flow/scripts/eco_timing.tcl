@@ -182,8 +182,7 @@ foreach net [$block getNets] {
 utl::info FLW 983 "eco_timing: [llength $locked] cells kept in place, $rerouted nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M6 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ---------------------------------------------------------------- after
 extract_parasitics -ext_model_file $::env(RCX_RULES)
