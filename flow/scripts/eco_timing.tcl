@@ -112,11 +112,11 @@ utl::info FLW 981 "eco_timing: $port_buffers scan_out port buffers"
 
 # ---------------------------------------------------------------- clock slew
 # Sign-off holds clock pins to 60 ps at TT. A leaf buffer whose registers
-# see more than 70 ps at SS is sized up one step.
+# sees more than 60 ps at SS, and so possibly at TT, is sized up one step.
 set larger [dict create BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
 set sized {}
 foreach pin [all_registers -clock_pins] {
-  if { [get_property $pin slew_max] <= 70.0 } {
+  if { [get_property $pin slew_max] <= 60.0 } {
     continue
   }
   set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
