@@ -82,11 +82,6 @@ export FLC_SDC_FILE           = $(SDC_FILE)
 # drops them one net at a time with 30 more iterations each.
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_grt.tcl
 
-# ---------------------------------------------------------------- routed ECO
-# The last setup, hold, slew and port-buffer repairs run on the routed
-# database ahead of fill, and route only the nets they touch.
-export PRE_FILLCELL_TCL = flow/scripts/eco_timing.tcl
-
 # ---------------------------------------------------------------- repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
