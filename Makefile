@@ -90,7 +90,7 @@ ci-layout: slice-check
 # each level and the own checks. Builds stop at the first failure; the
 # checks all run, and any failure fails the target. The slice's sign-off
 # run stands beside the top's flow, which needs only the slice's views.
-.PHONY: signoff signoff-build signoff-checks own-checks flat-timing
+.PHONY: signoff signoff-build signoff-checks own-checks own-checks-layout flat-timing
 
 signoff:
 	$(MAKE) slice-final
@@ -98,15 +98,19 @@ signoff:
 	@mkdir -p build/signoff; status=0; built=1; \
 	signoff run signoff/flc_slice.toml --out build/signoff/flc_slice > build/signoff/flc_slice.log 2>&1 & slice_run=$$!; \
 	$(MAKE) top-final || built=0; \
-	wait $$slice_run || status=1; \
-	tail -n 40 build/signoff/flc_slice.log; \
 	if [ $$built -eq 1 ]; then \
+	  $(MAKE) own-checks-layout > build/signoff/own_checks.log 2>&1 & checks_run=$$!; \
 	  signoff run signoff/flc_top.toml --out build/signoff/flc_top || status=1; \
-	  $(MAKE) own-checks || status=1; \
+	  wait $$slice_run || status=1; \
+	  $(MAKE) flat-timing || status=1; \
+	  wait $$checks_run || status=1; \
+	  cat build/signoff/own_checks.log; \
 	else \
+	  wait $$slice_run; \
 	  echo "signoff: the top did not build, so its sign-off run and the own checks were not run"; \
 	  status=1; \
 	fi; \
+	tail -n 40 build/signoff/flc_slice.log; \
 	exit $$status
 
 signoff-build:
@@ -121,8 +125,11 @@ signoff-checks:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# The layout checks need no sign-off outputs, and flat timing reads them.
+own-checks: own-checks-layout flat-timing
+
 # The top's shift simulation, the longest of them, runs beside the rest.
-own-checks:
+own-checks-layout:
 	@status=0; mkdir -p build; \
 	$(MAKE) scan-shift-top > build/scan_shift_top.log 2>&1 & shift_run=$$!; \
 	python3 scripts/check_floorplan.py --config flow/flc_slice/config.mk \
@@ -135,7 +142,6 @@ own-checks:
 	  --final $(TOP_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) fourstate || status=1; \
-	$(MAKE) flat-timing || status=1; \
 	wait $$shift_run || status=1; \
 	tail -n 24 build/scan_shift_top.log; \
 	exit $$status

@@ -1,27 +1,107 @@
 # ============================================================================
 # bus_align.tcl : south bus relays over their station registers
 # ============================================================================
-# Over slices 3 and 7 only M7 is free, and it runs vertically. Each relay
-# in the split channel and its station register in the south strip are
-# therefore put at one x after global placement, so the run between them
-# is one straight M7 wire. Detailed placement then legalizes both within
-# their fences. The scan chains are stitched first, as in the stitch hook
-# alone.
+# Over slices 3 and 7 only M7 is free, and it runs vertically. Placed by
+# the global placer, the relays stood in a few clumps, and their M7 runs
+# overflowed there. After global placement each half of the bus is spread
+# evenly across its fence, bit by bit in rows, and each relay and its
+# station register get one x for the relay's output and the register's
+# D pin, so each run is one straight M7 wire. Detailed placement then
+# legalizes both. Under each M9 strap the via stacks down to the slices'
+# M6 rails block M7, so no run is put there. The scan chains are stitched
+# first, as in the stitch hook alone.
 
 source flow/scripts/top_scan_stitch.tcl
 
 set block [ord::get_db_block]
-set moved 0
-for {set bit 0} {$bit < 544} {incr bit} {
-  set relay   [$block findInst bus_relay_$bit]
-  set station [$block findInst "u_bus_south.bus_out\\\[$bit\\\]\$_DFF_P_"]
-  if { $relay eq "NULL" || $station eq "NULL" } {
-    utl::error FLW 970 "bus_align: relay or station register of bus bit $bit not found"
-  }
-  lassign [$relay getLocation] relay_x relay_y
-  lassign [$station getLocation] station_x station_y
-  set width [[$station getMaster] getWidth]
-  $station setLocation [expr {$relay_x + ([[$relay getMaster] getWidth] - $width) / 2}] $station_y
-  incr moved
+set dbu   [$block getDbUnitsPerMicron]
+
+proc pin_offset {master pin} {
+  set box [[$master findMTerm $pin] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-utl::info FLW 971 "bus_align: $moved station registers put under their relays"
+
+proc region_box {name} {
+  set region [[ord::get_db_block] findRegion $name]
+  if { $region eq "NULL" } {
+    utl::error FLW 972 "bus_align: no region $name"
+  }
+  return [lindex [$region getBoundaries] 0]
+}
+
+# x ranges where the M6 to M9 via stacks over slice 3 block M7
+proc blocked_columns {y1 y2 margin} {
+  set columns {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] || [$box yMin] < $y1 || [$box yMax] > $y2 } {
+          continue
+        }
+        set via [$box getTechVia]
+        if { $via eq "NULL" } {
+          set via [$box getBlockVia]
+        }
+        if { [string match {via6_7*} [$via getName]] } {
+          lappend columns [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $columns]
+}
+
+proc is_free {x columns} {
+  foreach column $columns {
+    if { $x >= [lindex $column 0] && $x <= [lindex $column 1] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set slice_box [[$block findInst u_slice3] getBBox]
+set columns   [blocked_columns [$slice_box yMin] [$slice_box yMax] 350]
+utl::info FLW 973 "bus_align: [llength $columns] via stacks block M7 over slice 3"
+
+set row_height 270
+set placed 0
+foreach side {west east} first {0 272} {
+  set relay_box   [region_box bus_relay_$side]
+  set station_box [region_box u_bus_south_$side]
+  set x1    [expr {max([$relay_box xMin], [$station_box xMin])}]
+  set x2    [expr {min([$relay_box xMax], [$station_box xMax])}]
+  set pitch [expr {($x2 - $x1) / 272.0}]
+  while { 1 } {
+    set slots {}
+    for {set x [expr {$x1 + $pitch / 2.0}]} {$x < $x2} {set x [expr {$x + $pitch}]} {
+      if { [is_free $x $columns] } {
+        lappend slots [expr {round($x)}]
+      }
+    }
+    if { [llength $slots] >= 272 } {
+      break
+    }
+    set pitch [expr {$pitch * 0.95}]
+  }
+  set relay_rows   [expr {([$relay_box yMax] - [$relay_box yMin]) / $row_height}]
+  set station_rows [expr {([$station_box yMax] - [$station_box yMin]) / $row_height}]
+  for {set index 0} {$index < 272} {incr index} {
+    set bit     [expr {$first + $index}]
+    set relay   [$block findInst bus_relay_$bit]
+    set station [$block findInst "u_bus_south.bus_out\\\[$bit\\\]\$_DFF_P_"]
+    if { $relay eq "NULL" || $station eq "NULL" } {
+      utl::error FLW 970 "bus_align: relay or station register of bus bit $bit not found"
+    }
+    set x [lindex $slots [expr {$index * [llength $slots] / 272}]]
+    $relay setLocation [expr {$x - [pin_offset [$relay getMaster] Y]}] \
+      [expr {[$relay_box yMin] + ($index % $relay_rows) * $row_height}]
+    $station setLocation [expr {$x - [pin_offset [$station getMaster] D]}] \
+      [expr {[$station_box yMin] + ($index % $station_rows) * $row_height}]
+    incr placed
+  }
+}
+utl::info FLW 971 "bus_align: $placed relays and station registers spread and lined up"

@@ -89,6 +89,8 @@ export FLC_SDC_FILE           = $(SDC_FILE)
 # H-tree nets keep their double width and spacing, and the trees below
 # them are built without rules.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = flow/flc_top/pre_route.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/flc_top/pre_detail_route.tcl
 
 # ---------------------------------------------------------------- final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/top_layer_rc.tcl

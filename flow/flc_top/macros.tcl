@@ -102,7 +102,7 @@ fence u_bus_mid   [list $spine_x1 [expr {$middle_y - 8.0}]    $spine_x2 [expr {$
 # of the split channel between rows 2 and 3. Below that channel the bus
 # runs on M7 over slices 3 and 7, which the plan gives it, and the south
 # station stands in the south strip in two halves, each above its half of
-# the bus_out pins (pins.tcl), 28 to 62 um from the centre line. A relay
+# the bus_out pins (pins.tcl), 22 to 100 um from the centre line. A relay
 # buffer for each bit in the split channel drives the M7 run. The
 # run's net is kept from the resizer, which would put repeaters over the
 # slice for the legalizer to throw far away.
@@ -131,10 +131,10 @@ for {set bit 0} {$bit < 544} {incr bit} {
   dict lappend stations $side $station
 }
 set centre_x [expr {[ord::dbu_to_microns [$die dx]] / 2.0}]
-set west_x1  [expr {$centre_x - 62.0}]
-set west_x2  [expr {$centre_x - 28.0}]
-set east_x1  [expr {$centre_x + 28.0}]
-set east_x2  [expr {$centre_x + 62.0}]
+set west_x1  [expr {$centre_x - 100.0}]
+set west_x2  [expr {$centre_x - 22.0}]
+set east_x1  [expr {$centre_x + 22.0}]
+set east_x2  [expr {$centre_x + 100.0}]
 fence bus_relay_west   [list $west_x1 [expr {$split_y1 + 1.0}] $west_x2 [expr {$split_y2 - 1.0}]]   {} [dict get $relays west]
 fence bus_relay_east   [list $east_x1 [expr {$split_y1 + 1.0}] $east_x2 [expr {$split_y2 - 1.0}]]   {} [dict get $relays east]
 fence u_bus_south_west [list $west_x1 3.78 $west_x2 [expr {$south_edge - 1.2}]] {} [dict get $stations west]
@@ -142,12 +142,74 @@ fence u_bus_south_east [list $east_x1 3.78 $east_x2 [expr {$south_edge - 1.2}]] 
 
 # The agent serves the metadata port and the chain ends of slices 3 and 7
 # at the south edge. Its registers are fenced at the south end of the
-# spine, since unfenced they follow the status reads up the spine, and its
-# logic, which flat synthesis leaves unnamed, settles around the fence.
-# With the bus over the slices there, the fence takes the spine's width
-# less 3 um on each side. Fenced in the south strip instead, the agent's
-# nets overflowed the strip's horizontal tracks.
-fence u_agent [list [expr {$spine_x1 + 3.0}] [expr {$south_edge + 3.0}] [expr {$spine_x2 - 3.0}] [expr {$south_edge + 83.0}]] u_agent
+# spine, since unfenced they follow the status reads up the spine. Flat
+# synthesis leaves the agent's logic unnamed, and outside the fence it
+# stood 40 to 90 um north of the registers, so that every register output
+# ran that far up the spine and back. The fence therefore also takes every
+# gate whose outputs feed only the agent's registers and such gates, found
+# backwards from the registers, and spans the spine's width less 3 um on
+# each side from the south strip to the split channel.
+proc exclusive_cone {seeds} {
+  set members [dict create]
+  foreach inst $seeds {
+    dict set members [$inst getName] 1
+  }
+  set frontier $seeds
+  set cone {}
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if { $driver eq "NULL" } {
+          continue
+        }
+        set gate   [$driver getInst]
+        set master [$gate getMaster]
+        if { [dict exists $members [$gate getName]] || [$master isBlock] || [$master isSequential]
+             || [string match {TIE*} [$master getName]] || [string match {ICG*} [$master getName]] } {
+          continue
+        }
+        set inside 1
+        foreach output [$gate getITerms] {
+          if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+            continue
+          }
+          if { [llength [[$output getNet] getBTerms]] > 0 } {
+            set inside 0
+          }
+          foreach load [[$output getNet] getITerms] {
+            if { [$load isInputSignal] && ![dict exists $members [[$load getInst] getName]] } {
+              set inside 0
+            }
+          }
+        }
+        if { $inside } {
+          dict set members [$gate getName] 1
+          lappend next $gate
+          lappend cone $gate
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cone
+}
+
+set agent_registers {}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_agent[./]} [$inst getName]] } {
+    lappend agent_registers $inst
+  }
+}
+set agent_logic [exclusive_cone $agent_registers]
+utl::info FLW 934 "macros: [llength $agent_logic] gates feed only the agent's registers"
+fence u_agent [list [expr {$spine_x1 + 3.0}] [expr {$south_edge + 3.0}] [expr {$spine_x2 - 3.0}] [expr {$split_y1 - 6.0}]] \
+  {} [concat $agent_registers $agent_logic]
 
 # The register path sits under its north edge pins. Its fence leaves 6 um
 # of spine free on each side for the tie cells and row logic at the

@@ -1,0 +1,131 @@
+================================================================================
+Top floorplan, trees and global route (top_cts_r2 to top_cts_r8)
+================================================================================
+
+Global route of the top failed in ``top_grt_r1`` (``runs/top_cts_r1.rst``).
+Seven further runs of the top, from its floorplan or its tree, found four
+causes and fixed them. All ran in ``build/flc_top`` on the views of
+the routed slice of ``slice_route_r1`` (mean register arrival 281.7 ps at
+SS, 170.9 ps at FF), 6 threads, with the figures below from the stage logs
+at SS with placement parasitics.
+
+1 Tree balance at FF
+====================
+
+In ``top_cts_r1`` the band roots of the register subtree were fed from the
+spine's centre. The taps' long M6 and M7 wires do not speed up with the
+cells, so at FF the slices were clocked 39 ps after the top's registers
+(taps 248.5 ps plus 170.9 ps against a register mean of 380.4 ps), and
+every L2 input into a slice needed hold buffers there. Each band root is
+now fed from a tap net through a feed buffer in the split channel
+(``flow/scripts/htree.tcl``). Within a band the registers behind clock
+gates came up to 100 ps after the others. ``flow/scripts/top_post_cts.tcl``
+now delays each band's root until nine tenths of its leaf nets reach the
+target, then delays each early leaf on its own.
+
+==========  ==========================================  =================
+Run         Change                                      Result
+==========  ==========================================  =================
+top_cts_r2  tap-fed roots, leaf delays of 12 ps a pad   2,088 leaf pads,
+            chasing the latest leaf                     south band at
+                                                        733.9 ps against
+                                                        614.4, stopped
+top_cts_r3  root to the ninth decile, leaf pads of      98 leaf pads,
+            20 ps, at most four a leaf                  registers 587.3
+                                                        to 655.8 ps,
+                                                        11,822 hold
+                                                        buffers
+==========  ==========================================  =================
+
+The early arrivals still differ at FF (373.8 ps for the taps plus the
+slice against an early register mean of 328.0 ps), since the subtree's
+pads are cells. The check is printed by the stage (``FLW-0960``).
+
+2 Spine at the south end
+========================
+
+The bus from the middle station to the south station and the agent shared
+the spine's vertical tracks south of the split channel between rows 2 and
+3. Three placements were tried.
+
+==========  ==========================================  =================
+Run         Placement                                   Global route
+==========  ==========================================  =================
+top_grt_r2  agent fence 27.6 x 78 um in the spine       14,848 boxes
+            above the south station                     after 10
+                                                        iterations,
+                                                        stopped
+top_grt_r3  agent registers in the south strip          400,801 overflow
+            (top_cts_r4: setup -0.5 ps, 10,428 hold     after 5
+            buffers)                                    iterations, the
+                                                        strip's
+                                                        horizontal
+                                                        tracks, stopped
+top_grt_r4  bus south of the split channel over         193,975 overflow
+            slices 3 and 7 through relay buffers,       after 5, stopped
+            station in the strip, agent in the spine
+            (top_cts_r5: setup -107.8 ps)
+top_grt_r5  relays and station registers lined up       163,626 overflow
+            after global placement (top_cts_r6)         after 5, stopped
+top_grt_r6  relays spread evenly across 78 um           146,119 overflow
+            (top_cts_r7: setup -108.7 ps)               after 5, stopped
+==========  ==========================================  =================
+
+The relay runs overflowed over the slices themselves, which section 3
+explains.
+
+3 Top layer over the slices
+===========================
+
+In every run the congestion report gave the vertical edges over the slices
+a capacity of 0, the H-tree branches among them, while M7 is free there in
+the slice's abstract. A global route of the 272 west relay nets alone
+showed the cause. With M7 as the top routing layer the router took them
+round through the spine (78,622 um, 289 um a net). With M8 added to the
+range and M8's capacity set to zero, M7's resource rose from 1,080,174 to
+3,403,956 and the same nets ran straight over the slice (55,394 um, no
+overflow, no wire on M8)::
+
+  M7             3403956         56262            1.65%             0 /  0 /  0
+  M8                   0             0            0.00%             0 /  0 /  0
+
+The router gives its top layer no capacity over a block whose obstructions
+end one layer below. ``flow/flc_top/pre_route.tcl`` now sets the range to
+M2-M8 with M8 at no capacity, and ``flow/flc_top/pre_detail_route.tcl``
+holds detailed routing to M7.
+
+4 Agent logic
+=============
+
+With M7 free over the slices, the global route of ``top_cts_r7`` (relays
+and stations spread and lined up bit by bit, ``flow/flc_top/bus_align.tcl``)
+fell to 44,072 overflow after 5 iterations (``top_grt_r7``), all of it in the spine between y 50 and
+150 um and beside it. The agent's registers stood in their fence and their
+logic, which flat synthesis leaves unnamed, 40 to 90 um north of it::
+
+  u_agent.entry_fields\[0\]\[319\]$_DFFE_PP_/QN   205.1  66.0
+  _18632_/A1 OA21x2_ASAP7_75t_L                   203.7 136.5
+
+The fence now also takes every gate whose outputs feed only the agent's
+registers or such gates (4,777 gates), and spans the spine from the south
+strip to the split channel (``flow/flc_top/macros.tcl``).
+
+5 top_cts_r8
+============
+
+The following table compares the tree stages before and after the agent's
+logic joined its fence.
+
+================================  ===============  ===============
+Figure                            top_cts_r7       top_cts_r8
+================================  ===============  ===============
+Setup WNS after repair            -108.7 ps        -2.6 ps
+Hold WNS after repair             +10.4 ps         +7.0 ps
+Hold buffers                      10,804           4,041
+Top registers at SS               595.1-637.2 ps   595.4-669.7 ps
+Design area                       255,813 um2      255,953 um2
+================================  ===============  ===============
+
+In ``top_cts_r7`` the worst setup paths ran from ``meta_rsp_tag`` to the
+enables of the agent's response clock gates, whose clock arrives about
+150 ps ahead of their registers.
