@@ -65,7 +65,7 @@ proc is_free {x columns} {
 }
 
 set slice_box [[$block findInst u_slice3] getBBox]
-set columns   [blocked_columns [$slice_box yMin] [$slice_box yMax] 350]
+set columns   [blocked_columns [$slice_box yMin] [$slice_box yMax] 1200]
 utl::info FLW 973 "bus_align: [llength $columns] via stacks block M7 over slice 3"
 
 # ---------------------------------------------------------------- fixed slots
@@ -134,8 +134,12 @@ foreach side {west east} first {0 272} {
   set station_box [region_box u_bus_south_$side]
   set relays_taken   [fixed_cells $relay_box]
   set stations_taken [fixed_cells $station_box]
-  set x1    [expr {max([$relay_box xMin], [$station_box xMin]) + 1000}]
-  set x2    [expr {min([$relay_box xMax], [$station_box xMax]) - 1000}]
+  # The slices' spine edge and the H-tree column lines leave M7 short as
+  # well, so the runs keep 9 um from the one and 5 um from the other.
+  set low_trim  [expr {$side eq "west" ? 1000 : 9000}]
+  set high_trim [expr {$side eq "west" ? 9000 : 5000}]
+  set x1    [expr {max([$relay_box xMin], [$station_box xMin]) + $low_trim}]
+  set x2    [expr {min([$relay_box xMax], [$station_box xMax]) - $high_trim}]
   set pitch [expr {($x2 - $x1) / 272.0}]
   while { 1 } {
     set slots {}
