@@ -22,3 +22,23 @@ slice_eco_ties,flc_slice,eco,,,,,,,tie cells restored on the routed database fro
 top_cts_r1,flc_top,cts,-74.8,-1689,-9.4,,,256358,H-tree as a flow stage with three band subtrees; taps 356.2 to 356.8 ps; top registers 593.9 to 695.8 ps; 18668 hold buffers (25% of top cell area)
 top_grt_r1,flc_top,grt,,,,not converged,,,4090 congested boxes after five extra iterations around the agent and on the H-tree branches over the slices; router dropping H-tree rules; stopped
 slice_signoff_r1,flc_slice,signoff,-17.9,,-53.0,0,0,19845,23 checks pass; open slack (setup and hold), clocks (slew at TT), electrical (scan_en slew and scan_out port buffers); IR 0.49%; power 41.9 mW
+top_cts_r2,flc_top,cts,-363.2,,,,,,band roots fed from tap nets; leaf pads chasing the latest leaf (2088 pads) overshot the south band to 733.9 ps against 614.4; stopped in repair
+top_cts_r3,flc_top,cts,-79.5,-1722,5.1,,,256076,band roots to the ninth decile and at most four 20 ps leaf pads (98); top registers 587.3 to 655.8 ps; 11822 hold buffers; worst setup at the agent's response clock gates
+top_grt_r2,flc_top,grt,,,,not converged,,,agent fence 27.6 x 78 um in the spine above the south station: 14848 congested boxes after 10 iterations; stopped
+top_cts_r4,flc_top,cts,-0.5,-0.5,6.7,,,255749,agent registers fenced in the south strip; 10428 hold buffers
+top_grt_r3,flc_top,grt,,,,not converged,,,400801 overflow after 5 iterations in the strip's horizontal tracks; stopped
+top_cts_r5,flc_top,cts,-107.8,-2569,6.6,,,255859,south bus over slices 3 and 7 through 544 relays; station in the south strip; agent in the spine; 11665 hold buffers
+top_grt_r4,flc_top,grt,,,,not converged,,,193975 overflow after 5 iterations on the relay runs over the slices; stopped
+top_cts_r6,flc_top,cts,-56.5,-867,5.1,,,,relays and station registers lined up after global placement; bus_out pins under the station halves; 12378 hold buffers
+top_grt_r5,flc_top,grt,,,,not converged,,,163626 overflow after 5 iterations; stopped
+top_cts_r7,flc_top,cts,-108.7,,10.4,,,255813,relays spread evenly across 78 um; 10804 hold buffers
+top_grt_r6,flc_top,grt,,,,not converged,,,146119 overflow after 5 iterations; vertical edges over the slices have no capacity with M7 as the top layer; stopped
+top_grt_r7,flc_top,grt,,,,not converged,,,M8 in the range at no capacity frees M7 over the slices: 44072 overflow after 5 iterations in the spine around the agent; stopped
+top_cts_r8,flc_top,cts,-2.6,-2.6,7.0,,,255953,agent fence takes the 4777 gates that feed only its registers; 4041 hold buffers; top registers 595.4 to 669.7 ps
+top_grt_r8,flc_top,grt,,,,not converged,,,13019 overflow after 10 iterations on relay runs under the M9 straps' via stacks; stopped at iteration 13
+top_cts_r9,flc_top,cts,-10.9,-45.4,10.9,,,255910,relays kept clear of the via stacks before legalization; 4513 hold buffers
+top_grt_r9,flc_top,grt,,,,not converged,,,11605 overflow after 5 iterations on relay runs at the via stack columns 20 um apart; legalized relays had moved there; stopped
+slice_eco_r1,flc_slice,eco,,,,,,,routed ECO before fill (repair_design and repair_timing and port buffers): detailed route rerouted every net (3623094 violations in the first pass) and crashed (signal 11 after a connectivity break); taken out
+slice_full_r1,flc_slice,signoff,-10.1,,-53.3,0,0,,clean rebuild from the committed sources (make signoff): 24 checks pass; ir fails (0.92% VSS against 0.7); open slack (setup -10.1 ps 17 endpoints; hold -53.3 ps on up_in_flit), clocks (TT slew 69.1 ps on 13 pins; port skew 55.3 ps on one register), electrical (152 signal pins over 320 ps; 16 scan_out ports unbuffered)
+top_cts_r10,flc_top,cts,-11.5,-46.3,8.0,,,255890,relays and station registers fixed on the site grid; 3434 hold buffers; top registers 593.5 to 668.0 ps
+top_grt_r10,flc_top,grt,,,,not converged,,,11643 overflow after 5 iterations at the via stack columns (0.35 um margin too small for the router's cells); stopped

@@ -1,5 +1,5 @@
 ================================================================================
-Top floorplan, trees and global route (top_cts_r2 to top_cts_r8)
+Top floorplan, trees and global route (top_cts_r2 to top_cts_r11)
 ================================================================================
 
 Global route of the top failed in ``top_grt_r1`` (``runs/top_cts_r1.rst``).
@@ -129,3 +129,21 @@ Design area                       255,813 um2      255,953 um2
 In ``top_cts_r7`` the worst setup paths ran from ``meta_rsp_tag`` to the
 enables of the agent's response clock gates, whose clock arrives about
 150 ps ahead of their registers.
+
+6 Relay runs and the via stacks
+===============================
+
+The overflow left in ``top_grt_r8`` (13,019 after 10 iterations) lay on the
+relay runs at columns 20 um apart, under the M9 straps, where the via
+stacks from the slices' M6 rails to M9 block M7 every 2.7 um::
+
+  via6_7_1600_288_4_4_340_80   118 in 34 x 160 um over slice 3
+
+The relays are now put clear of those columns, 1.2 um either side, and of
+the slices' spine edge and the H-tree column lines, and are fixed on the
+site grid after global placement with their station registers, since
+legalization had moved them back under the stacks (``top_grt_r9``, 11,605
+overflow after 5 iterations). ``top_cts_r10`` fixed them in place
+(setup -11.5 ps, hold +8.0 ps, 3,434 hold buffers) with a margin of
+0.35 um, and its global route still overflowed at the columns (11,643
+after 5 iterations), so the margin is now 1.2 um (``top_cts_r11``).

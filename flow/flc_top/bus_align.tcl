@@ -66,6 +66,13 @@ proc is_free {x columns} {
 
 set slice_box [[$block findInst u_slice3] getBBox]
 set columns   [blocked_columns [$slice_box yMin] [$slice_box yMax] 1200]
+
+# The H-tree's column lines run on M7 through the slices' clock pins, and
+# the tap and feed buffers stand on them in the split channel.
+foreach index {3 7} {
+  lassign [[[$block findInst u_slice$index] findITerm clk_l2] getAvgXY] found clock_x clock_y
+  lappend columns [list [expr {$clock_x - 6500}] [expr {$clock_x + 6500}]]
+}
 utl::info FLW 973 "bus_align: [llength $columns] via stacks block M7 over slice 3"
 
 # ---------------------------------------------------------------- fixed slots
@@ -134,10 +141,10 @@ foreach side {west east} first {0 272} {
   set station_box [region_box u_bus_south_$side]
   set relays_taken   [fixed_cells $relay_box]
   set stations_taken [fixed_cells $station_box]
-  # The slices' spine edge and the H-tree column lines leave M7 short as
-  # well, so the runs keep 9 um from the one and 5 um from the other.
+  # Nets along the spine spill onto M7 over the slices' spine edges, so
+  # the runs keep 9 um from them.
   set low_trim  [expr {$side eq "west" ? 1000 : 9000}]
-  set high_trim [expr {$side eq "west" ? 9000 : 5000}]
+  set high_trim [expr {$side eq "west" ? 9000 : 1000}]
   set x1    [expr {max([$relay_box xMin], [$station_box xMin]) + $low_trim}]
   set x2    [expr {min([$relay_box xMax], [$station_box xMax]) - $high_trim}]
   set pitch [expr {($x2 - $x1) / 272.0}]

@@ -102,7 +102,7 @@ fence u_bus_mid   [list $spine_x1 [expr {$middle_y - 8.0}]    $spine_x2 [expr {$
 # of the split channel between rows 2 and 3. Below that channel the bus
 # runs on M7 over slices 3 and 7, which the plan gives it, and the south
 # station stands in the south strip in two halves, each above its half of
-# the bus_out pins (pins.tcl), 22 to 100 um from the centre line. A relay
+# the bus_out pins (pins.tcl), 22 to 150 um from the centre line. A relay
 # buffer for each bit in the split channel drives the M7 run. The
 # run's net is kept from the resizer, which would put repeaters over the
 # slice for the legalizer to throw far away.
@@ -131,10 +131,10 @@ for {set bit 0} {$bit < 544} {incr bit} {
   dict lappend stations $side $station
 }
 set centre_x [expr {[ord::dbu_to_microns [$die dx]] / 2.0}]
-set west_x1  [expr {$centre_x - 100.0}]
+set west_x1  [expr {$centre_x - 150.0}]
 set west_x2  [expr {$centre_x - 22.0}]
 set east_x1  [expr {$centre_x + 22.0}]
-set east_x2  [expr {$centre_x + 100.0}]
+set east_x2  [expr {$centre_x + 150.0}]
 fence bus_relay_west   [list $west_x1 [expr {$split_y1 + 1.0}] $west_x2 [expr {$split_y2 - 1.0}]]   {} [dict get $relays west]
 fence bus_relay_east   [list $east_x1 [expr {$split_y1 + 1.0}] $east_x2 [expr {$split_y2 - 1.0}]]   {} [dict get $relays east]
 fence u_bus_south_west [list $west_x1 3.78 $west_x2 [expr {$south_edge - 1.2}]] {} [dict get $stations west]

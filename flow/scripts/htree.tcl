@@ -142,6 +142,15 @@ proc clock_buffer {name cell x y input} {
   $inst setOrient $orient
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus FIRM
+
+  # A buffer inside a fence joins its group, so legalization leaves it there.
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $x_dbu >= [$box xMin] && $x_dbu < [$box xMax] && $y_dbu >= [$box yMin] && $y_dbu < [$box yMax] } {
+        [$block findGroup [$region getName]] addInst $inst
+      }
+    }
+  }
   return $net
 }
 
