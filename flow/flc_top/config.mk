@@ -69,7 +69,9 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # Scan chains are stitched by location once the flops are placed, and the
 # south bus relays are lined up over their station registers.
 export POST_GLOBAL_PLACE_TCL  = flow/flc_top/bus_align.tcl
-export POST_RESIZE_TCL        = flow/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL        = flow/flc_top/post_resize.tcl
+# Repair buffers moved off a slice may still stand far from a free site.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {2000 500}
 export POST_DETAIL_PLACE_TCL  = flow/scripts/connect_supplies.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7

@@ -213,7 +213,9 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 # than the resizer's default share of 20% of the instances.
 repair_timing_helper -max_buffer_percent 60
 
-detailed_placement
+source flow/flc_top/evacuate.tcl
+evacuate_slices
+detailed_placement -max_displacement {2000 500}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
