@@ -34,9 +34,9 @@ proc evacuate_slices {} {
       set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
       lassign [$inst getLocation] origin_x origin_y
       switch $side {
-        0 { set origin_x [expr {$x1 - [$bbox dx]}] }
+        0 { set origin_x [expr {$x1 - [$bbox getDX]}] }
         1 { set origin_x $x2 }
-        2 { set origin_y [expr {$y1 - [$bbox dy]}] }
+        2 { set origin_y [expr {$y1 - [$bbox getDY]}] }
         3 { set origin_y $y2 }
       }
       $inst setLocation $origin_x $origin_y
