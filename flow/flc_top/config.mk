@@ -90,7 +90,12 @@ export FLC_SDC_FILE           = $(SDC_FILE)
 # The slices take M1 to M6, so over them the top routes on M7 alone. The
 # H-tree nets keep their double width and spacing, and the trees below
 # them are built without rules.
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# The router's cells over a slice count M7 as blocked wherever the via
+# stacks to the slices' rails touch them, and a few hundred of them stay
+# over capacity on the bus relay runs (runs/top_route_r1.rst), while the
+# detailed router sees the tracks between the stacks. The route goes on to
+# detailed routing with that overflow.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = flow/flc_top/pre_route.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/flc_top/pre_detail_route.tcl
 
