@@ -95,7 +95,7 @@ export FLC_SDC_FILE           = $(SDC_FILE)
 # over capacity on the bus relay runs (runs/top_route_r1.rst), while the
 # detailed router sees the tracks between the stacks. The route goes on to
 # detailed routing with that overflow.
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = flow/flc_top/pre_route.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/flc_top/pre_detail_route.tcl
 

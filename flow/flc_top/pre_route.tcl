@@ -9,3 +9,19 @@
 set_routing_layers -signal M2-M8 -clock M2-M8
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
+
+# After 30 iterations with overflow left, the router drops the H-tree's
+# rule from one net and starts another 30, once for each of its 50 nets.
+# The rule is taken off for global routing and put back on the H-tree
+# nets before detailed routing (pre_detail_route.tcl).
+set ndr_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    lappend ndr_nets [list [$net getName] [[$net getNonDefaultRule] getName]]
+    $net setNonDefaultRule NULL
+  }
+}
+set handle [open $::env(RESULTS_DIR)/5_1_grt_rules.txt w]
+puts $handle [join $ndr_nets "\n"]
+close $handle
+utl::info FLW 976 "pre_route: rule taken off [llength $ndr_nets] nets for global routing"
