@@ -97,6 +97,10 @@ export FLC_SDC_FILE           = $(SDC_FILE)
 # detailed routing with that overflow.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = flow/flc_top/pre_route.tcl
+# The repair after global route puts long-wire buffers on routes over the
+# slices, where the legalizer finds no site for them (DPL-0036 on 9), so
+# timing is repaired after the tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = flow/flc_top/pre_detail_route.tcl
 
 # ---------------------------------------------------------------- final report
