@@ -25,3 +25,16 @@ set handle [open $::env(RESULTS_DIR)/5_1_grt_rules.txt w]
 puts $handle [join $ndr_nets "\n"]
 close $handle
 utl::info FLW 976 "pre_route: rule taken off [llength $ndr_nets] nets for global routing"
+
+# The flow's incremental routes after the main one take none of its
+# arguments, so they stopped on the overflow that the main route allowed
+# (GRT-0116). They are given -allow_congestion as well.
+if { [info commands ::flow_global_route] eq "" } {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    if { [lsearch $args -end_incremental] >= 0 && [lsearch $args -allow_congestion] < 0 } {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::flow_global_route {*}$args]
+  }
+}
