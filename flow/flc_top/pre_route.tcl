@@ -28,12 +28,15 @@ utl::info FLW 976 "pre_route: rule taken off [llength $ndr_nets] nets for global
 
 # The flow's incremental routes after the main one take none of its
 # arguments, so they stopped on the overflow that the main route allowed
-# (GRT-0116). They are given -allow_congestion as well.
+# (GRT-0116), and with -allow_congestion added they dropped the routes.
+# With no repair after global route (SKIP_INCREMENTAL_REPAIR) and no power
+# recovery, no cell changes between them, so they are skipped.
 if { [info commands ::flow_global_route] eq "" } {
   rename ::global_route ::flow_global_route
   proc ::global_route {args} {
-    if { [lsearch $args -end_incremental] >= 0 && [lsearch $args -allow_congestion] < 0 } {
-      lappend args -allow_congestion
+    if { [lsearch $args -start_incremental] >= 0 || [lsearch $args -end_incremental] >= 0 } {
+      utl::info FLW 979 "pre_route: incremental global route skipped, no cell has changed"
+      return
     }
     uplevel 1 [list ::flow_global_route {*}$args]
   }
