@@ -101,6 +101,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/flc_top/pre_route.tcl
 # slices, where the legalizer finds no site for them (DPL-0036 on 9), so
 # timing is repaired after the tree only.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules, and the antenna repair's own reroute after
+# a route with overflow left no routes for the parasitics (EST-0005).
+export SKIP_ANTENNA_REPAIR    = 1
 export PRE_DETAIL_ROUTE_TCL = flow/flc_top/pre_detail_route.tcl
 
 # ---------------------------------------------------------------- final report
