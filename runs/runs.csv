@@ -42,3 +42,5 @@ slice_eco_r1,flc_slice,eco,,,,,,,routed ECO before fill (repair_design and repai
 slice_full_r1,flc_slice,signoff,-10.1,,-53.3,0,0,,clean rebuild from the committed sources (make signoff): 24 checks pass; ir fails (0.92% VSS against 0.7); open slack (setup -10.1 ps 17 endpoints; hold -53.3 ps on up_in_flit), clocks (TT slew 69.1 ps on 13 pins; port skew 55.3 ps on one register), electrical (152 signal pins over 320 ps; 16 scan_out ports unbuffered)
 top_cts_r10,flc_top,cts,-11.5,-46.3,8.0,,,255890,relays and station registers fixed on the site grid; 3434 hold buffers; top registers 593.5 to 668.0 ps
 top_grt_r10,flc_top,grt,,,,not converged,,,11643 overflow after 5 iterations at the via stack columns (0.35 um margin too small for the router's cells); stopped
+top_cts_r11,flc_top,cts,-7.4,-8.6,7.3,,,,relay runs 1.2 um clear of the via stack columns; 5102 hold buffers
+top_grt_r11,flc_top,grt,,,,not converged,,,12130 overflow after 5 iterations; relay runs still at capacity-0 cells beside the stacks; stopped

@@ -147,3 +147,31 @@ overflow after 5 iterations). ``top_cts_r10`` fixed them in place
 (setup -11.5 ps, hold +8.0 ps, 3,434 hold buffers) with a margin of
 0.35 um, and its global route still overflowed at the columns (11,643
 after 5 iterations), so the margin is now 1.2 um (``top_cts_r11``).
+
+7 First build from a clean checkout (top_full_r1)
+================================================
+
+The top was then built in a fresh clone on the slice views of
+``slice_full_r1``, at 8 threads, with the relay and station halves spread
+over 128 um each side. Legalization failed on 69 long-wire buffers that the
+resizer had put on the relay feeds' routes over slice 2 (DPL-0036), so cells
+over a slice are now moved past its nearest edge before legalization
+(``flow/flc_top/evacuate.tcl``, 2,798 cells after resizing, 2,465 after the
+tree). The tree stage then gave setup -73.8 ps and hold +13.0 ps with
+12,251 hold buffers, more than ``top_cts_r11`` (5,102), since the moved
+cells stand further from their loads.
+
+Global route left 1,384 overflowing edges after 10 iterations, 1,129 of
+them on M7 over slices 3 and 7 beside the via stacks::
+
+  M7             3360505        211299            6.29%             0 /  2 / 1129
+  Total         11130416       1711746           15.38%             6 /  5 / 1384
+
+After 30 iterations the router began to drop the H-tree's rule one net at
+a time, with 30 more iterations each (``GRT-0273`` on ``htree_tap_0_out``).
+The rules are now taken off for global routing and put back for detailed
+routing, and global route goes on with the overflow. Its repair stage put
+long-wire buffers over the slices again (DPL-0036 on 9), so the top has no
+repair after global route, and the flow's incremental routes around its
+empty power recovery are skipped, since they stopped on the overflow
+(GRT-0116) or, given ``-allow_congestion``, dropped the routes (EST-0005).

@@ -11,17 +11,19 @@ register port, the 544-bit pass-through bus and the clock H-tree.
 <img src="runs/slice_routed.png" alt="Routed slice, M3 to M6" height="300"> <img src="runs/top_placed.png" alt="Placed top with eight slice abstracts" height="300">
 
 The routed slice (left, M3 to M6, `scripts/layout_picture.py` on the GDS of
-`runs/slice_route_r1.rst`) and the placed top of an earlier run (right, slice
-abstracts grey, bus stations red, agent orange).
+the clean rebuild `runs/slice_full_r1.rst`) and the placed top of an
+earlier run (right, slice abstracts grey, bus stations red, agent orange).
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the plan review is `doc/design_review.rst` and the test
 plan is `doc/verification.rst`.
 
-**The design is not signed off.** The slice is routed to GDS and has had a
-whole sign-off run, which leaves slack, electrical rules and clock slew
-open. The top has its clock trees but does not yet route, so it has no
-GDS and no sign-off run, and flat timing has not run.
+**The design is not signed off.** The slice rebuilds from a clean checkout
+to GDS and its whole sign-off run passes 24 checks, leaving slack, clock
+slew and port skew, electrical rules and IR drop open. The top now places,
+builds its trees and routes globally (its M7 over the slices was given no
+capacity by the global router until M8 joined the range), but has not
+reached its GDS or a sign-off run, and flat timing has not run.
 
 ## RTL freeze
 
@@ -39,21 +41,21 @@ of 309,886 um2 (0.310 mm2).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained beats per cycle, every slice, both directions | 100% | 100.00% | bench `+test=workload` in `signoff --only bench`, d917df7 |
-| Slice cells (`logic_cells`) | estimate 26,000; bar 78,000 | 55,192 (2.1 times the estimate, passes `size`) | slice sign-off run, `runs/slice_route_r1.rst` |
-| Top cells before port buffers | estimate 13,000 | 13,158 at `META_MSHRS` 21; 13,386 after the agent's assertions were held off until a first reset (synthesis only, not placed) | `runs/top_place_r4.rst`, d917df7; `synth_stat` of the last commit |
+| Sustained beats per cycle, every slice, both directions | 100% | 100.00% | bench `+test=workload` in the slice's sign-off run, `runs/slice_full_r1.rst` |
+| Slice cells (`logic_cells`) | estimate 26,000; bar 78,000 | 54,769 (2.1 times the estimate, passes `size`) | `runs/slice_full_r1.rst` |
+| Top cells before port buffers | estimate 13,000 | 13,158 at `META_MSHRS` 21; 13,386 after the agent's assertions were held off until a first reset (synthesis only) | `runs/top_place_r4.rst`; `synth_stat` of the last commit |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS within -45 ps | 0 (worst +16.1 ps) | `runs/slice_grt_r4.rst`, 2df0664 |
-| Top setup at placement, SS | WNS within -45 ps | -18.0 ps (a scan link in the flow mode) | `runs/top_place_r4.rst`, d917df7 |
-| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 57.8% placed, 65.0% routed | `scripts/layout_shares.py`, `runs/slice_route_r1.rst` |
-| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup -17.9 ps (32 endpoints), hold -53.0 ps (11 endpoints) | slice sign-off run |
-| Setup and hold, top and flat | 0 | not run (top not routed) | pending |
-| Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | not measured flat; taps 356 ps and slice registers 117 to 320 ps from their pin, top registers 594 to 696 ps, at SS before routing | `runs/top_cts_r1.rst` |
-| Skew across the flat block | 100 ps | not measured flat; at least 223 ps from the figures above | `runs/top_cts_r1.rst` |
-| Tap arrival spread at SS | 20 ps | 0.6 ps in the top's tree stage | `runs/top_cts_r1.rst` |
-| Hold buffers, share of cell area | under 10% | slice 12.4% routed, top 25.0% after its tree | `scripts/layout_shares.py` |
+| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -7.4 ps (`top_cts_r11`) | `runs/top_route_r1.rst` |
+| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 65.0% routed | `scripts/layout_shares.py`, `runs/slice_full_r1.rst` |
+| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup -10.1 ps (17 endpoints), hold -53.3 ps (3 to 10 endpoints) | `runs/slice_full_r1.rst` |
+| Setup and hold, top and flat | 0 | not run (the top has no routed database) | pending |
+| Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | not measured flat; taps 333 ps and the slice's registers at a mean of 287 ps from their pin, top registers 594 to 668 ps, at SS after the tree | `runs/top_route_r1.rst` |
+| Skew across the flat block | 100 ps | not measured flat; the slice alone spans 102 ps | `runs/slice_full_r1.rst` |
+| Tap arrival spread at SS | 20 ps | 1.5 ps in the top's tree stage (332.1 to 333.6 ps) | `runs/top_route_r1.rst` |
+| Hold buffers, share of cell area | under 10% | slice 12.4% routed; top 3,434 to 12,251 hold buffers after its tree by run | `scripts/layout_shares.py`, `runs/runs.csv` |
 | SLVT share of cells | 28% | slice 3.9% routed, top 1.8% after its tree | `scripts/layout_shares.py` |
-| Static IR drop, slice and top | 0.7% and 1.8% | slice 0.49%; top not run | slice sign-off run |
-| DRC and LVS, slice | no class beyond a stock block's | pass (0 violations, 0 opens, 0 shorts) | slice sign-off run |
+| Static IR drop, slice and top | 0.7% and 1.8% | slice 0.92% (VSS); top not run | `runs/slice_full_r1.rst` |
+| DRC and LVS, slice | no class beyond a stock block's | pass (0 violations, 0 opens, 0 shorts) | `runs/slice_full_r1.rst` |
 
 Every open item is listed with its reason in `signoff/pending`. The table of
 runs is `runs/runs.csv`, with a record of each run that decided something.
@@ -79,14 +81,20 @@ the top's synthesized netlist. Other targets: `make model` (reference model
 and Murphi), `make sim` (own Verilator build of the bench), `make slice-synth`,
 `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt`, `slice-route`,
 `slice-final`, `slice-views`, `slice-eco-ties`, `top-netlist`, `top-place`,
-`top-cts`, `top-route`, `top-final`, `scan-shift`, `fourstate` and
-`flat-timing`. `make signoff` rebuilds both levels to GDS, runs the sign-off
-command on each and the own checks (`make own-checks`, including flat timing
-from the sign-off runs' netlists and parasitics), and fails if any of them
-fails. It has not run end to end: the top does not route yet. The slice's
-stages, its views and its sign-off run were run one by one with their own
-targets, and the routed slice was patched by `slice-eco-ties`, which a clean
-rebuild does not need.
+`top-cts`, `top-route`, `top-final`, `scan-shift`, `scan-shift-top`,
+`fourstate` and `flat-timing`.
+
+`make signoff` rebuilds both levels to GDS, runs the sign-off command on
+each, the slice's beside the top's flow, then the own checks (`make
+own-checks`: floorplan, utilization, hold-buffer and SLVT shares, the scan
+shift simulations of the slice and of the flat top, the four-state check,
+and flat timing from the sign-off runs' netlists and parasitics), and fails
+if any of them fails. It has run from a clean checkout through the slice's
+GDS, views and sign-off run (`runs/slice_full_r1.rst`), and through the
+top's trees and global route; the top's detailed route, GDS and sign-off
+run, and the own checks that need them, have not completed. `slice-eco-ties`
+patches a database routed before the tie cells were kept, and a clean
+rebuild does not need it.
 
 ## State
 
@@ -96,23 +104,26 @@ size and catches 29 of 30 drawn mutants and 19 of 20 in control logic at the
 top, and 28 of 30 and 19 of 20 at the slice, with an argument for each
 equivalent survivor, line and branch coverage after three written exclusions
 (in CI), the sign-off configurations with the locked limits, constraints by
-level and mode, both levels placed within 5% of the period, the slice routed
-to GDS with its views for the top (one session a corner), and the top's
-clock trees as a flow stage (H-tree with a tap spread of 0.6 ps). The
-slice's whole sign-off run passes 23 checks, among them gate-level runs of
-the bench, equivalence, LVS, DRC, routing, IR drop (0.49%) and power
-(41.9 mW), and the scan shift simulation and the four-state check pass on
-its routed netlist.
+level and mode, the slice rebuilt from a clean checkout to GDS with its
+views for the top (one session a corner), and the top's clock trees as a
+flow stage (H-tree with a tap spread of 1.5 ps, register subtree fed from
+the taps). The slice's whole sign-off run passes 24 checks, among them
+gate-level runs of the bench, equivalence, LVS, DRC, routing and power
+(41.9 mW). The scan shift simulation of the flat top passes on placed
+netlists and fails on a netlist with two scan links swapped; the four-state
+check passes on the synthesized netlists.
 
-Open, with the reason in `signoff/pending`: the slice's setup (-17.9 ps) and
-hold (-53.0 ps) misses, its scan-enable and clock slews, its scan_out port
-buffers, its hold-buffer share, the top's global route (its agent fence is too narrow), GDS and
-sign-off run, the insertion delay and flat skew (the H-tree and the slice
-trees together are over both limits), flat timing, the top's scan shift
-simulation and its four-state check on a routed netlist.
+Open, with the reason in `signoff/pending`: the slice's setup (-10.1 ps) and
+hold (-53.3 ps) misses, its clock slew and port skew, its signal slews and
+scan_out port buffers, its IR drop (0.92% against 0.7%), its hold-buffer
+share, the top's detailed route, GDS and sign-off run, the insertion delay
+and flat skew, flat timing, and the top's shift simulation and four-state
+check on routed netlists. A routed ECO stage for the slice crashed in its
+detailed route and was taken out (`runs/slice_full_r1.rst`).
 
 `runs/signoff.csv` is written by `signoff run signoff/flc_slice.toml
---record` and holds the slice's recorded figures.
+--record` and holds the slice's recorded figures of `slice_signoff_r1`.
 
 The sign-off command is used as installed; no item is open for a fault of
-the command itself.
+the command itself. The global router's treatment of the top routing layer
+over a block is worked round in the flow (`flow/flc_top/pre_route.tcl`).
