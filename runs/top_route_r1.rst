@@ -175,3 +175,13 @@ long-wire buffers over the slices again (DPL-0036 on 9), so the top has no
 repair after global route, and the flow's incremental routes around its
 empty power recovery are skipped, since they stopped on the overflow
 (GRT-0116) or, given ``-allow_congestion``, dropped the routes (EST-0005).
+
+Detailed routing then started with the H-tree's rules restored on 31 nets
+and fell slowly over its first passes::
+
+  [INFO DRT-0199]   Number of violations = 15993.
+  [INFO DRT-0199]   Number of violations = 15326.
+  [INFO DRT-0199]   Number of violations = 11848.
+
+It was still running when this record was written, so the top has no
+routed database, GDS, sign-off run or flat timing yet.
