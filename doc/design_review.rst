@@ -123,8 +123,10 @@ eleven bench runs pass on the first full-size RTL.
      - Shares of 0.7% for the slice and 1.8% for the top. Sources stand for
        the chip grid as pad-sized points on M9 at 40 um per net.
      - IR split run of both levels with the specification's sources. The
-       routed slice drops 0.49% of its 0.7% share in its sign-off run
-       (``runs/slice_route_r1.rst``). The top is not routed yet.
+       routed slice dropped 0.49% of its 0.7% share in its first sign-off
+       run (``runs/slice_route_r1.rst``) and 0.92% after its clean rebuild
+       (``runs/slice_full_r1.rst``), over the share. The top is not routed
+       yet.
    * - R11
      - Medium
      - Pin to tap 330 ps and tap to sink 230 ps give 560 ps without derate. The 5%
@@ -134,9 +136,10 @@ eleven bench runs pass on the first full-size RTL.
        clock buffers, and no buffer over a partition.
      - Insertion delay run from the ``clk_l2`` pin to every flop and SRAM
        clock pin (``scripts/flat_timing.py``), not yet run since the top is
-       not routed. Both trees are built (``runs/top_cts_r1.rst``): the taps
-       arrive at 356 ps and the slice's registers 117 to 320 ps after its
-       pin at SS, so the budget is missed at both levels.
+       not routed. Both trees are built (``runs/top_route_r1.rst``): the
+       taps arrive at 333 ps and the slice's registers at a mean of 287 ps
+       after its pin at SS (``runs/slice_full_r1.rst``), so the budget is
+       missed at both levels.
    * - R12
      - Medium
      - The top has about 11,000 port buffers and 1,632 bus flops, so a count
