@@ -104,7 +104,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, and the antenna repair's own reroute after
 # a route with overflow left no routes for the parasitics (EST-0005).
 export SKIP_ANTENNA_REPAIR    = 1
-export PRE_DETAIL_ROUTE_TCL = flow/flc_top/pre_detail_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = flow/flc_top/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/flc_top/post_detail_route.tcl
 
 # ---------------------------------------------------------------- final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/top_layer_rc.tcl

@@ -42,9 +42,14 @@ proc place_across {names edge start step} {
 }
 
 # ---------------------------------------------------------------- west, east
-# Every L2 port faces the slice pin it feeds, at the same height, so the
-# connection is a straight wire through the strip. Slices 0-3 take the
-# west edge and the mirrored slices 4-7 the east edge.
+# Every L2 port faces the slice pin it feeds, at the same height and on the
+# same layer, so the connection is a straight wire through the strip.
+# Slices 0-3 take the west edge and the mirrored slices 4-7 the east edge.
+# The slice interleaves M4 and M6 pins on its west edge, a pin on one layer
+# half a track from its neighbours on the other, so a top pin on M4 at an
+# M6 pin's height overlapped the M4 pins beside it: the first clean build
+# met 9,900 fixed shorts and end-of-line faults between L2 pins at the die
+# edges in detailed routing (runs/top_route_r1.rst).
 set placed 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -56,18 +61,22 @@ foreach bterm [$block getBTerms] {
     if { [[$inst getMaster] getName] ne "flc_slice" } {
       continue
     }
-    set pin_name [[$iterm getMTerm] getName]
+    set mterm [$iterm getMTerm]
+    set pin_name [$mterm getName]
     if { ![regexp {^(evict|fill|read)_} $pin_name] } {
       continue
     }
+    set mpin  [lindex [$mterm getMPins] 0]
+    set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
     set box [$iterm getBBox]
     set y   [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set h   [ord::dbu_to_microns [$box dy]]
     if { [ord::dbu_to_microns [$box xMin]] < $width / 2.0 } {
-      place_pin -pin_name [$bterm getName] -layer M4 -location [list 0.120 $y] -pin_size {0.240 0.024}
+      set x 0.120
     } else {
-      place_pin -pin_name [$bterm getName] -layer M4 -location [list [expr {$width - 0.120}] $y] \
-        -pin_size {0.240 0.024}
+      set x [expr {$width - 0.120}]
     }
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -pin_size [list 0.240 $h]
     incr placed
     break
   }

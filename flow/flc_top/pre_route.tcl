@@ -41,3 +41,43 @@ if { [info commands ::flow_global_route] eq "" } {
     uplevel 1 [list ::flow_global_route {*}$args]
   }
 }
+
+# M7 keep-outs around the power via pads. The global router counts a track
+# as free when no pad overlaps it, but a wire on the track beside a pad
+# edge still breaks the M7 spacing, so it sent the bus relay nets down
+# columns where only that track was left, and the detailed router, held to
+# the guides, left 771 M7 shorts against the pads in the first clean build
+# (runs/top_route_r1.rst). Each M7 pad of a VDD or VSS via gets an
+# obstruction one wire width and one spacing wider on each side, which the
+# global router counts and the detailed router keeps clear of. They are
+# removed after detailed routing (post_detail_route.tcl).
+set block [ord::get_db_block]
+set m7    [[ord::get_db_tech] findLayer M7]
+set bloat [expr {[$m7 getWidth] + [$m7 getSpacing]}]
+set pads  {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach sbox [$swire getWires] {
+      if { ![$sbox isVia] } {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      set boxes [expr {$via ne "NULL" ? [$via getBoxes] : [[$sbox getTechVia] getBoxes]}]
+      lassign [$sbox getViaXY] vx vy
+      foreach vbox $boxes {
+        if { [$vbox getTechLayer] ne $m7 } {
+          continue
+        }
+        lappend pads [list [expr {$vx + [$vbox xMin]}] [expr {$vy + [$vbox yMin]}] \
+                           [expr {$vx + [$vbox xMax]}] [expr {$vy + [$vbox yMax]}]]
+      }
+    }
+  }
+}
+set pads [lsort -unique $pads]
+foreach pad $pads {
+  lassign $pad x0 y0 x1 y1
+  odb::dbObstruction_create $block $m7 [expr {$x0 - $bloat}] [expr {$y0 - $bloat}] \
+    [expr {$x1 + $bloat}] [expr {$y1 + $bloat}]
+}
+utl::info FLW 981 "pre_route: [llength $pads] M7 keep-outs around power via pads"
