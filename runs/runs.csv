@@ -44,4 +44,4 @@ top_cts_r10,flc_top,cts,-11.5,-46.3,8.0,,,255890,relays and station registers fi
 top_grt_r10,flc_top,grt,,,,not converged,,,11643 overflow after 5 iterations at the via stack columns (0.35 um margin too small for the router's cells); stopped
 top_cts_r11,flc_top,cts,-7.4,-8.6,7.3,,,,relay runs 1.2 um clear of the via stack columns; 5102 hold buffers
 top_grt_r11,flc_top,grt,,,,not converged,,,12130 overflow after 5 iterations; relay runs still at capacity-0 cells beside the stacks; stopped
-top_full_r1,flc_top,route,-73.8,,13.0,1384,11848,,first top build from a clean checkout on the slice views of slice_full_r1: tree with 12251 hold buffers; global route with 1384 overflow by -allow_congestion; detailed route at 11848 violations after its 4th pass and still running at this commit
+top_full_r1,flc_top,route,-73.8,,13.0,1384,11012,,first top build from a clean checkout on the slice views of slice_full_r1: tree with 12251 hold buffers; global route with 1384 overflow by -allow_congestion; detailed route stopped at 11012 violations in its 8th pass when the session ended; 9966 of them fixed faults between L2 pins at the die edges and 804 M7 shorts at power via pads (runs/top_route_r1.rst)

@@ -183,5 +183,45 @@ and fell slowly over its first passes::
   [INFO DRT-0199]   Number of violations = 15326.
   [INFO DRT-0199]   Number of violations = 11848.
 
-It was still running when this record was written, so the top has no
-routed database, GDS, sign-off run or flat timing yet.
+The session ended in its eighth pass at 11,012 violations, so this build
+has no routed database, GDS, sign-off run or flat timing.
+
+8 Detailed route faults of top_full_r1
+======================================
+
+The router wrote its violations after the fifth pass
+(11,247). Sorted by type, layer and
+place, 9,966 of them stand on M4 at the west and east die edges and 804 on
+M7 over slices 3 and 7; they barely moved from the third pass on::
+
+  3119  Lef58EolKeepOut  M4  west edge   fill_in_data[777] / [778]
+  3118  Lef58EolKeepOut  M4  east edge
+  1240  Short            M4  west edge
+  1240  Short            M4  east edge
+   771  Short            M7  over slices 3 and 7   bus_relay_26 / VDD
+   628  Metal Spacing    M4  west edge
+   621  Metal Spacing    M4  east edge
+
+*Die edges.* The slice interleaves M4 and M6 pins on its west edge (742 on
+M4, 466 on M6), a pin on one layer half a track from its neighbours on the
+other. ``flow/flc_top/pins.tcl`` put every L2 pin on M4 at the height of
+the slice pin it faces, so an L2 pin facing an M6 slice pin overlapped the
+M4 pins beside it (``fill_in_data[815]`` at 94.212-94.236 um and ``[814]``
+at 94.224-94.248 um). The L2 pins now take the layer and width of the
+slice pin they face (3,728 on M6, 5,936 on M4).
+
+*M7 over the slices.* Each short is a sliver 2 nm wide along a power via
+pad: ``bus_relay_26`` runs on the M7 track at x = 26.192 um, whose wire edge
+meets the M7 pad of the VDD via stack at 24.784-26.176 um. The global router
+counts a track as free when no pad overlaps it, so its gcell column
+25.65-26.22 um kept one track at the stack rows, the one beside the pad,
+and the detailed router, held to the guides, came back to it at every
+stack row. Every M7 pad of a VDD or VSS via (13,634) now gets an
+obstruction one wire width and one spacing wider on each side before global
+route (``flow/flc_top/pre_route.tcl``), which both routers count; they are
+removed after detailed routing (``flow/flc_top/post_detail_route.tcl``).
+
+The rest are 32 M6 and 8 M4/M5 shorts between top nets and the east edge of
+slice 2 at its pins, and 40 M6 faults of ``htree_tap_6_out`` against a VDD
+pad, which the H-tree's double-width rule, restored only for detailed
+routing, may explain.

@@ -21,6 +21,11 @@ export ADDITIONAL_LIBS    = $(LIB_DIR)/fakeram7_64x256.lib \
                             $(LIB_DIR)/fakeram_256x64.lib \
                             $(wildcard $(SLICE_VIEWS)/flc_slice_slow.lib)
 
+# The slice's layout joins the top's GDS at the merge. The path is not a
+# wildcard, so a missing slice layout stops the merge instead of leaving
+# eight empty slices in the stream.
+export ADDITIONAL_GDS     = build/flc_slice/results/asap7/flc_slice/base/6_final.gds
+
 # ---------------------------------------------------------------- corners
 export CORNER             = WC
 export CORNERS            = slow fast
