@@ -120,7 +120,9 @@ for {set bit 0} {$bit < 544} {incr bit} {
   set input  [$station findITerm D]
   set source [$input getNet]
   set relay  [odb::dbInst_create $block $relay_cell bus_relay_$bit]
-  set run    [odb::dbNet_create $block bus_relay_$bit]
+  # The run's net takes a name of its own: a net named like its driver
+  # made the final netlist unreadable (a wire and a cell of one name).
+  set run    [odb::dbNet_create $block bus_relay_run_$bit]
   [$relay findITerm A] connect $source
   [$relay findITerm Y] connect $run
   $input disconnect
