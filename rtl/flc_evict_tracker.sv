@@ -76,8 +76,17 @@ module flc_evict_tracker
   // Checks
   // ==========================================================================
 
+  // Registers power up in any state, and a partition's reset may arrive
+  // a cycle late through the top's reset registers, so the checks wait
+  // for the first reset. The flag exists in simulation only.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (reset_seen && rst_n) begin
       assert (!(push && full && !pop))
         else $error("eviction tracker overflow");
       assert (!(pop && (count == '0)))

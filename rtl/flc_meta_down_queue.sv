@@ -62,8 +62,17 @@ module flc_meta_down_queue
   assign dn_valid = count != 4'd0;
   assign dn_flit  = {dn_valid, head[71:70], slice_id, head[69:0], 4'd0};
 
+  // Registers power up in any state, and a partition's reset may arrive
+  // a cycle late through the top's reset registers, so the checks wait
+  // for the first reset. The flag exists in simulation only.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk)
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (reset_seen && rst_n)
       assert (count + 4'(push_a) + 4'(push_b) <= 4'(DEPTH) + 4'(pop))
         else $error("down queue overflow");
 

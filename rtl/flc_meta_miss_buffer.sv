@@ -155,8 +155,17 @@ module flc_meta_miss_buffer
   // Checks
   // ==========================================================================
 
+  // Registers power up in any state, and a partition's reset may arrive
+  // a cycle late through the top's reset registers, so the checks wait
+  // for the first reset. The flag exists in simulation only.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk)
-    if (rst_n && cm_valid && (cm_kind == CM_ALLOC))
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (reset_seen && rst_n && cm_valid && (cm_kind == CM_ALLOC))
       assert (|is_idle)
         else $error("miss buffer full at allocation");
 

@@ -752,8 +752,17 @@ module flc_meta_pipe
   // Checks
   // ==========================================================================
 
+  // Registers power up in any state, and a partition's reset may arrive
+  // a cycle late through the top's reset registers, so the checks wait
+  // for the first reset. The flag exists in simulation only.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk)
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (reset_seen && rst_n)
       assert (claimed == 5'(dq_count) + 5'(mb_wait_count)
                        + 5'(down_need(p0_valid, p0_type)) + 5'(down_need(p1_valid, p1_type))
                        + 5'(down_need(p2_valid, p2_type)) + 5'(down_need(p3_valid, p3_type)))

@@ -133,8 +133,17 @@ module flc_up_station
   assign out_flit = {out_valid, out_body};
 
   // ---------------------------------------------------------------- checks
+  // Registers power up in any state, and a partition's reset may arrive
+  // a cycle late through the top's reset registers, so the checks wait
+  // for the first reset. The flag exists in simulation only.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(arrive && (&shifted_valid)));
       assert (!(out_credit && credits == 3'(DEPTH)));
     end
