@@ -89,7 +89,9 @@ ci-layout: slice-check
 # Every level from the committed sources to GDS, the sign-off command on
 # each level and the own checks. Builds stop at the first failure; the
 # checks all run, and any failure fails the target. The slice's sign-off
-# run stands beside the top's flow, which needs only the slice's views.
+# run stands beside the top's flow, which needs only the slice's views; the
+# top's sign-off run and the own checks follow one after the other, since
+# side by side they needed more than 48 GB (runs/top_full_r2.rst).
 .PHONY: signoff signoff-build signoff-checks own-checks own-checks-layout flat-timing
 
 signoff:
@@ -99,11 +101,10 @@ signoff:
 	signoff run signoff/flc_slice.toml --out build/signoff/flc_slice > build/signoff/flc_slice.log 2>&1 & slice_run=$$!; \
 	$(MAKE) top-final || built=0; \
 	if [ $$built -eq 1 ]; then \
-	  $(MAKE) own-checks-layout > build/signoff/own_checks.log 2>&1 & checks_run=$$!; \
-	  signoff run signoff/flc_top.toml --out build/signoff/flc_top || status=1; \
 	  wait $$slice_run || status=1; \
+	  signoff run signoff/flc_top.toml --out build/signoff/flc_top || status=1; \
+	  $(MAKE) own-checks-layout > build/signoff/own_checks.log 2>&1 || status=1; \
 	  $(MAKE) flat-timing || status=1; \
-	  wait $$checks_run || status=1; \
 	  cat build/signoff/own_checks.log; \
 	else \
 	  wait $$slice_run; \

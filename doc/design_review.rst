@@ -125,8 +125,9 @@ eleven bench runs pass on the first full-size RTL.
      - IR split run of both levels with the specification's sources. The
        routed slice dropped 0.49% of its 0.7% share in its first sign-off
        run (``runs/slice_route_r1.rst``) and 0.92% after its clean rebuild
-       (``runs/slice_full_r1.rst``), over the share. The top is not routed
-       yet.
+       (``runs/slice_full_r1.rst``), over the share. The top's first
+       sign-off run (``runs/top_full_r2.rst``) could not read its final
+       netlist, so its IR drop was not computed.
    * - R11
      - Medium
      - Pin to tap 330 ps and tap to sink 230 ps give 560 ps without derate. The 5%
@@ -135,11 +136,11 @@ eleven bench runs pass on the first full-size RTL.
      - Derated budgets that count the driver, 40 + 310 + 225 = 575 ps. LVT
        clock buffers, and no buffer over a partition.
      - Insertion delay run from the ``clk_l2`` pin to every flop and SRAM
-       clock pin (``scripts/flat_timing.py``), not yet run since the top is
-       not routed. Both trees are built (``runs/top_route_r1.rst``): the
-       taps arrive at 333 ps and the slice's registers at a mean of 287 ps
-       after its pin at SS (``runs/slice_full_r1.rst``), so the budget is
-       missed at both levels.
+       clock pin (``scripts/flat_timing.py`` on ``top_full_r2``, SS, func):
+       734.6 to 1,047.1 ps over 118,837 clock pins, against 595 ps, with
+       the latest at the top's agent registers. The taps arrive at about
+       328 ps and the slice's registers at a mean of 287 ps after its pin
+       (``runs/slice_full_r1.rst``), so the budget is missed at both levels.
    * - R12
      - Medium
      - The top has about 11,000 port buffers and 1,632 bus flops, so a count

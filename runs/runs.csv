@@ -21,7 +21,7 @@ slice_route_r1,flc_slice,route,-17.9,-245.9,-53.0,0,0,19845,detailed route 0 vio
 slice_eco_ties,flc_slice,eco,,,,,,,tie cells restored on the routed database from the floorplan database's tie levels; incremental route
 top_cts_r1,flc_top,cts,-74.8,-1689,-9.4,,,256358,H-tree as a flow stage with three band subtrees; taps 356.2 to 356.8 ps; top registers 593.9 to 695.8 ps; 18668 hold buffers (25% of top cell area)
 top_grt_r1,flc_top,grt,,,,not converged,,,4090 congested boxes after five extra iterations around the agent and on the H-tree branches over the slices; router dropping H-tree rules; stopped
-slice_signoff_r1,flc_slice,signoff,-17.9,,-53.0,0,0,19845,23 checks pass; open slack (setup and hold), clocks (slew at TT), electrical (scan_en slew and scan_out port buffers); IR 0.49%; power 41.9 mW
+slice_signoff_r1,flc_slice,signoff,-17.9,,-53.0,0,0,19845,"23 checks pass; open slack (setup and hold), clocks (slew at TT), electrical (scan_en slew and scan_out port buffers); IR 0.49%; power 41.9 mW"
 top_cts_r2,flc_top,cts,-363.2,,,,,,band roots fed from tap nets; leaf pads chasing the latest leaf (2088 pads) overshot the south band to 733.9 ps against 614.4; stopped in repair
 top_cts_r3,flc_top,cts,-79.5,-1722,5.1,,,256076,band roots to the ninth decile and at most four 20 ps leaf pads (98); top registers 587.3 to 655.8 ps; 11822 hold buffers; worst setup at the agent's response clock gates
 top_grt_r2,flc_top,grt,,,,not converged,,,agent fence 27.6 x 78 um in the spine above the south station: 14848 congested boxes after 10 iterations; stopped
@@ -39,9 +39,11 @@ top_grt_r8,flc_top,grt,,,,not converged,,,13019 overflow after 10 iterations on 
 top_cts_r9,flc_top,cts,-10.9,-45.4,10.9,,,255910,relays kept clear of the via stacks before legalization; 4513 hold buffers
 top_grt_r9,flc_top,grt,,,,not converged,,,11605 overflow after 5 iterations on relay runs at the via stack columns 20 um apart; legalized relays had moved there; stopped
 slice_eco_r1,flc_slice,eco,,,,,,,routed ECO before fill (repair_design and repair_timing and port buffers): detailed route rerouted every net (3623094 violations in the first pass) and crashed (signal 11 after a connectivity break); taken out
-slice_full_r1,flc_slice,signoff,-10.1,,-53.3,0,0,,clean rebuild from the committed sources (make signoff): 24 checks pass; ir fails (0.92% VSS against 0.7); open slack (setup -10.1 ps 17 endpoints; hold -53.3 ps on up_in_flit), clocks (TT slew 69.1 ps on 13 pins; port skew 55.3 ps on one register), electrical (152 signal pins over 320 ps; 16 scan_out ports unbuffered)
+slice_full_r1,flc_slice,signoff,-10.1,,-53.3,0,0,,"clean rebuild from the committed sources (make signoff): 24 checks pass; ir fails (0.92% VSS against 0.7); open slack (setup -10.1 ps 17 endpoints; hold -53.3 ps on up_in_flit), clocks (TT slew 69.1 ps on 13 pins; port skew 55.3 ps on one register), electrical (152 signal pins over 320 ps; 16 scan_out ports unbuffered)"
 top_cts_r10,flc_top,cts,-11.5,-46.3,8.0,,,255890,relays and station registers fixed on the site grid; 3434 hold buffers; top registers 593.5 to 668.0 ps
 top_grt_r10,flc_top,grt,,,,not converged,,,11643 overflow after 5 iterations at the via stack columns (0.35 um margin too small for the router's cells); stopped
 top_cts_r11,flc_top,cts,-7.4,-8.6,7.3,,,,relay runs 1.2 um clear of the via stack columns; 5102 hold buffers
 top_grt_r11,flc_top,grt,,,,not converged,,,12130 overflow after 5 iterations; relay runs still at capacity-0 cells beside the stacks; stopped
 top_full_r1,flc_top,route,-73.8,,13.0,1384,11012,,first top build from a clean checkout on the slice views of slice_full_r1: tree with 12251 hold buffers; global route with 1384 overflow by -allow_congestion; detailed route stopped at 11012 violations in its 8th pass when the session ended; 9966 of them fixed faults between L2 pins at the die edges and 804 M7 shorts at power via pads (runs/top_route_r1.rst)
+fresh_r1,flc_slice+flc_top,gds merge,,,,1610,192,,make signoff from an empty build in a clean clone of 0c11e3e: slice to GDS and views and its sign-off run (24 checks pass as in slice_full_r1); top through final with the same figures as top_full_r2; stopped at the GDS merge with no slice layout named (fixed in f540b95) (runs/top_full_r2.rst)
+top_full_r2,flc_top,signoff,-392.6,-54330,-149.4,1610,192,5006.7,top from its floorplan with L2 pins on the slice pins' layers and M7 keep-outs at power via pads: 12189 hold buffers; setup -75.0 ps after the tree; detailed route 21370 to 192 violations in 64 passes on three relay runs; GDS merged; sign-off run 9 pass with the final netlist unreadable (relay net and buffer of one name); WNS and hold from the sign-off run at SS and FF (runs/top_full_r2.rst)

@@ -39,8 +39,10 @@ proc worst {args} {
 }
 
 # ---------------------------------------------------------------- whole block
-figure setup_wns [worst -path_delay max]
-figure hold_wns  [worst -path_delay min]
+# find_timing_paths gives the worst path of the first path group, not of
+# the block, so the block's worst slack is read from worst_slack.
+figure setup_wns [format "%.1f" [worst_slack -max]]
+figure hold_wns  [format "%.1f" [worst_slack -min]]
 figure setup_tns [format "%.1f" [total_negative_slack -max]]
 figure hold_tns  [format "%.1f" [total_negative_slack -min]]
 report_checks -path_delay max -group_path_count 5 -format end
