@@ -165,3 +165,35 @@ in this run.
   clash above);
 * scan shift of the flat top: fails to compile the top's final netlist (the
   name clash above).
+
+6 Flat timing
+=============
+
+``make flat-timing`` on the sign-off outputs of ``top_full_r2`` (the
+slice's from ``fresh_r1``): both final netlists linked flat, the top's SPEF
+and the slice's SPEF on each of the eight slices, four sessions (func and
+shift, SS and FF). The relay runs' parasitics were not found (``Warning
+1652: ... pin bus_relay_374:120 not found``), as in the sign-off run. The
+script's worst slack first came from the first path group only (+608.6 ps
+at SS while TNS stood at -60 ns); it now reads ``worst_slack``::
+
+  flat_timing: func slow setup_wns -749.7
+  flat_timing: func slow hold_wns -205.6
+  flat_timing: func slow setup_tns -60023.6
+  flat_timing: func slow top_to_slice_setup -21.2
+  flat_timing: func slow slice_to_top_hold -124.0
+  flat_timing: func slow insertion_max 1047.1 u_agent.entry_fields[1][172]$_DFFE_PP_/CLK
+  flat_timing: func slow insertion_min 734.6 u_slice4/u_compress.u_ingress/beat_data[31]$_DFFE_PP_/CLK
+  flat_timing: func slow arrival_spread 312.5
+  flat_timing: func fast setup_wns -461.2
+  flat_timing: func fast hold_wns -226.8
+  flat_timing: func fast arrival_spread 271.5
+  flat_timing: FAIL, shift slow 11397 of 118837 clock pins timed
+
+All 96 chain hop figures (up and down, setup and hold, both modes and
+corners) pass, the least at 69.4 ps. The worst func setup path ends on a
+scan input (``u_slice4/u_down.out_body[49]/SI``, arrival 2,314 ps), so the
+flat constraints time scan paths in func mode. In shift mode only 11,397 of
+the 118,837 clock pins are timed. Insertion delay and spread fail their
+limits (595 ps and 100 ps) by far; the latest pins are the top's agent
+registers.
