@@ -34,8 +34,12 @@ timing, and the slice's sign-off folder was taken from ``fresh_r1``, which
 built the same slice. ``make signoff`` now runs the top's sign-off run and
 the own checks one after the other.
 
-2 Global and detailed route
-===========================
+2 Tree, global and detailed route
+=================================
+
+The tree stage put the eight taps at 327.1 to 328.6 ps at SS (1.5 ps of
+spread) and the top's registers at 594.7 to 637.7 ps, then inserted 12,189
+hold buffers; setup -75.0 ps and hold +12.1 ps at placement parasitics.
 
 With the L2 pins on their slice pins' layers and 13,634 M7 keep-outs
 around the power via pads (runs/top_route_r1.rst, section 8), global route

@@ -47,13 +47,13 @@ of 309,886 um2 (0.310 mm2).
 |---|---|---|---|
 | Sustained beats per cycle, every slice, both directions | 100% | 100.00% | bench `+test=workload` in the slice's sign-off run, `runs/slice_full_r1.rst` |
 | Slice cells (`logic_cells`) | estimate 26,000; bar 78,000 | 54,769 (2.1 times the estimate, passes `size`) | `runs/slice_full_r1.rst` |
-| Top cells before port buffers | estimate 13,000 | 13,158 at `META_MSHRS` 21; 13,386 after the agent's assertions were held off until a first reset (synthesis only) | `runs/top_place_r4.rst`; `synth_stat` of the last commit |
+| Top cells before port buffers | estimate 13,000 | 13,378 synthesized, `size` passes | `runs/top_full_r2.rst` |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS within -45 ps | 0 (worst +16.1 ps) | `runs/slice_grt_r4.rst`, 2df0664 |
-| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -7.4 ps (`top_cts_r11`) | `runs/top_route_r1.rst` |
+| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -75.0 ps with 12,189 hold buffers (`top_full_r2`); -7.4 ps in `top_cts_r11`, before cells were moved off the slices | `runs/top_full_r2.rst`, `runs/top_route_r1.rst` |
 | Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 65.0% routed | `scripts/layout_shares.py`, `runs/slice_full_r1.rst` |
 | Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup -10.1 ps (17 endpoints), hold -53.3 ps (3 to 10 endpoints) | `runs/slice_full_r1.rst` |
 | Setup and hold, top, all modes, SS and FF, extracted | 0 | setup -392.6 ps at SS (1,191 endpoints), hold -149.4 ps at FF (1,402 endpoints), the 544 relay runs without parasitics | `runs/top_full_r2.rst` |
-| Setup and hold, flat, both levels extracted | 0 | FLATROW | `runs/top_full_r2.rst`, `scripts/flat_timing.py` |
+| Setup and hold, flat, both levels extracted | 0 | setup -749.7 ps at SS (on a scan input, timed in func mode), hold -205.6 ps at SS and -226.8 ps at FF; all 96 chain hop figures pass (least 69.4 ps) | `runs/top_full_r2.rst`, `scripts/flat_timing.py` |
 | Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 734.6 to 1,047.1 ps over 118,837 clock pins, flat at SS (latest at the agent's registers) | `runs/top_full_r2.rst`, `scripts/flat_timing.py` |
 | Skew across the flat block | 100 ps | arrival spread 312.5 ps flat at SS | `runs/top_full_r2.rst`, `scripts/flat_timing.py` |
 | Tap arrival spread at SS | 20 ps | 1.5 ps in the top's tree stage (327.1 to 328.6 ps) | `top_full_r2` tree stage log, `runs/top_full_r2.rst` |
