@@ -75,7 +75,7 @@ slice-timing:
 	  | tee build/flc_slice/placed_timing.rpt
 
 # ---------------------------------------------------------------- top
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final
 
 # the synthesized netlist alone, which needs no slice views
 top-netlist:
@@ -94,6 +94,9 @@ top-place:
 
 top-cts:
 	$(TOP_FLOW) cts
+
+top-grt:
+	$(TOP_FLOW) grt
 
 top-route:
 	$(TOP_FLOW) route

@@ -52,3 +52,8 @@ top_grt_r5,flc_top,grt,-73.7,,,1582,,,"as top_grt_r4 with clock nets held to M6-
 top_grt_r6,flc_top,grt,,,,957,,,"as top_grt_r4 with the M7 capacity adjustment at 0.10 instead of 0.25: 848 on M7 against 869, the zero-capacity gcells at the via columns unchanged; not in the flow (runs/top_grt_r4.rst)"
 signoff_r1,flc_slice,signoff,-14.4,-409.7,-18.8,0,0,12089.8,"make signoff from an empty build in a clean clone of 56586a8: slice to GDS in 77 min; 23 checks pass, ir passes at 0.58% (stale pending row); open slack (setup 61 endpoints in the ingress to range path, hold 3 on down_in_flit), clocks (TT slew 62.4 ps on 1 pin), electrical (30 to 54 slews, scan_out unbuffered); 41.84 mW (runs/signoff_r1.rst)"
 signoff_r1,flc_top,signoff,-177.2,-47640,-159.5,1077,96,4932.3,"same run: top to merged GDS in 73 min with 10257 hold buffers; detailed route 96 violations in 52 min; 13 checks pass; DRC 11 markers (grid pads clean), LVS 1 short, IR 2.11%, power 363.8 mW; first runs of equiv, rtl, gatesim, structure and crossings find open items; flat timing setup -127.3 hold -163.1 ps, insertion to 1006.2 ps, taps spread 5.1 ps; scan shift of the flat top and four-state pass (runs/signoff_r1.rst)"
+slice_cts_r4,flc_slice,cts,-5.9,,-90.0,,,19470,"stock hold repair with setup margin 20 ps and slew margin 15%: 14154 BUFx2 hold buffers (1032 um2), three quarters on scan hops QN to SI (runs/slice_cts_r4.rst)"
+slice_cts_r5,flc_slice,cts,11.9,,-60.0,,,,"hold cells HB1 to HB4 freed for the hold pass: 10770 HB4 and 23 BUFx2 (1101 um2), one cell a hop (runs/slice_cts_r4.rst)"
+slice_cts_r6,flc_slice,cts,-17.1,,-49.9,,,,"hold repair in two passes, SI pins at 5 ps with HB1 only: 1540 HB4, 5740 HB1, 36 BUFx2 (495 um2); setup misses are scan_in to SI in flow mode (runs/slice_cts_r4.rst)"
+slice_cts_r7,flc_slice,cts,-16.8,,-49.5,,,19026,"as slice_cts_r6 with each SRAM clock buffer beside the leaf buffer it copies: late leaves 337 to 357 ps against 350 to 373 ps; 502 um2 of hold cells (runs/slice_cts_r4.rst)"
+top_grt_r7,flc_top,grt,,,,1424,,,"scratch clone at 6 threads: clock propagation stopped at the subtree roots for the main global route, so only the H-tree nets take the M6-M8 clock layers; H-tree guides on M6 and M7, leaf nets on M1 to M4; 1184 overflow on M7 (runs/top_grt_r7.rst)"

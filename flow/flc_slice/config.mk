@@ -83,5 +83,10 @@ export FLC_SDC_FILE           = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_grt.tcl
 
 # ---------------------------------------------------------------- repair
-export SETUP_SLACK_MARGIN = 0
+# The routed slice missed setup by 14.4 ps on 61 endpoints and the slew
+# limit by 28 ps in the packer (signoff_r1), so repair keeps a margin on
+# both.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 15
+export SLEW_MARGIN        = 15
+export SCAN_HOLD_MARGIN   = 5

@@ -118,3 +118,4 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/top_layer_rc.tcl
 # ---------------------------------------------------------------- repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
+export SCAN_HOLD_MARGIN   = 5

@@ -6,9 +6,27 @@
 # run over a slice overflowed (runs/top_route_r1.rst). With M8 in the range
 # at no capacity, M7 over the slices carries the H-tree and the bus as the
 # plan draws them, and M8 takes no wire. Detailed routing keeps to M7.
-set_routing_layers -signal M2-M8 -clock M2-M8
+set_routing_layers -signal M2-M8 -clock M6-M8
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
+
+# The router takes its clock nets from the timing graph, so the clock
+# layers above would hold every leaf net of the top's register subtrees
+# to M6 and M7 as well, which added 531 overflowing edges
+# (runs/top_grt_r4.rst). Clock propagation is stopped at the subtree roots
+# and at the clk_reg port for the main route, so that only the H-tree nets
+# count as clock nets, and set back to positive right after it.
+set subtree_pins {}
+foreach band {north middle south} {
+  set root [[ord::get_db_block] findInst htree_top_$band]
+  if { $root ne "NULL" } {
+    lappend subtree_pins [get_pins htree_top_$band/Y]
+  }
+}
+if { [llength $subtree_pins] == 0 } {
+  utl::error FLW 982 "pre_route: no register subtree root found"
+}
+set ::grt_stopped_pins [concat $subtree_pins [list [get_ports clk_reg]]]
 
 # After 30 iterations with overflow left, the router drops the H-tree's
 # rule from one net and starts another 30, once for each of its 50 nets.
@@ -38,7 +56,14 @@ if { [info commands ::flow_global_route] eq "" } {
       utl::info FLW 979 "pre_route: incremental global route skipped, no cell has changed"
       return
     }
-    uplevel 1 [list ::flow_global_route {*}$args]
+    foreach pins $::grt_stopped_pins {
+      set_sense -type clock -stop_propagation $pins
+    }
+    set status [catch {uplevel 1 [list ::flow_global_route {*}$args]} result options]
+    foreach pins $::grt_stopped_pins {
+      set_sense -type clock -positive $pins
+    }
+    return -options $options $result
   }
 }
 

@@ -3,10 +3,13 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- SRAM clocks
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
-# same net as the nearest leaf buffer of the ungated register tree, so the
-# SRAM is clocked with the registers around it. A plain leaf wire to the pin
-# was up to 24 um long and clocked the SRAM 60 ps late.
+# Each SRAM gets a clock buffer of its own, fed from the same net as the
+# nearest leaf buffer of the ungated register tree, so the SRAM is clocked
+# with the registers around it. A plain leaf wire to the pin was up to 24 um
+# long and clocked the SRAM 60 ps late. The buffer stands beside that leaf
+# buffer and drives the wire to the pin itself. Placed at the SRAM edge, its
+# wire loaded the upper tree net and clocked the leaves below it up to 70 ps
+# after the rest of the register tree, where hold repair then failed.
 set block      [ord::get_db_block]
 set clock_root [[$block findBTerm clk_l2] getNet]
 
@@ -85,16 +88,8 @@ foreach inst [$block getInsts] {
   }
   $clock_pin connect $net
 
-  # just outside the macro edge that holds the pin
-  set macro [$inst getBBox]
-  set margin [ord::microns_to_dbu 2.5]
-  if { $pin_x > [expr {([$macro xMin] + [$macro xMax]) / 2}] } {
-    set x [expr {[$macro xMax] + $margin}]
-  } else {
-    set x [expr {[$macro xMin] - $margin - [[$leaf getMaster] getWidth]}]
-  }
-  set core [$block getCoreArea]
-  set y [expr {min($pin_y, [$core yMax] - 2 * [[$leaf getMaster] getHeight])}]
+  lassign [$leaf getLocation] x y
+  set x [expr {$x + [[$leaf getMaster] getWidth]}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
@@ -106,6 +101,29 @@ foreach inst [$block getInsts] {
 global_connect
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- scan outputs
+# Each chain ends on its lockup latch, which drove the scan_out port
+# directly (signoff_r1, electrical). A buffer beside the port drives it.
+set port_buffer BUFx4_ASAP7_75t_R
+foreach port [$block getBTerms] {
+  if { ![regexp {^scan_out\[([0-9]+)\]$} [$port getName] match chain] } {
+    continue
+  }
+  set net [$port getNet]
+  if { [$net getFirstOutput] eq "NULL" } {
+    utl::error FLW 931 "post_cts: [$port getName] has no driver"
+  }
+  set bbox [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$bbox xMin] + [$bbox xMax]) / 2, [$core xMin]), [$core xMax] - [ord::microns_to_dbu 2.0])}]
+  set y [expr {min(max(([$bbox yMin] + [$bbox yMax]) / 2, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 0.5])}]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name scan_out_buffer_${chain}_ -net_name scan_out_latch_${chain}_
+}
+
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- port budgets
 # Port delays count from the mean arrival at the port registers, which is
 # known only once the tree is built, so the SDC is read again. SDC_FILE is
@@ -114,7 +132,8 @@ set ::clock_tree_built 1
 source $::env(FLC_SDC_FILE)
 
 # ---------------------------------------------------------------- repair
-repair_timing_helper
+source flow/scripts/hold_repair.tcl
+flc_repair_timing
 
 detailed_placement
 check_placement -verbose

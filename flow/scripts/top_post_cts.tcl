@@ -211,7 +211,8 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 # ---------------------------------------------------------------- repair
 # Every L2 input bit and every bus station register needs hold buffers, more
 # than the resizer's default share of 20% of the instances.
-repair_timing_helper -max_buffer_percent 60
+source flow/scripts/hold_repair.tcl
+flc_repair_timing -max_buffer_percent 60
 
 source flow/flc_top/evacuate.tcl
 evacuate_slices
