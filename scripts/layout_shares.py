@@ -12,8 +12,11 @@ import sys
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 # OpenROAD's resizer names every buffer that repair_timing -hold inserts
-# holdN, placed in the module of the pin that it repairs.
+# holdN, placed in the module of the pin that it repairs. The hold pass
+# also resizes buffers already on a path into the kit's hold cells (HB),
+# and those count as hold buffers too.
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+HOLD_MASTER = re.compile(r"^HB\d")
 
 
 def parse_args():
@@ -93,7 +96,7 @@ def survey(path, core_um2=None):
         cells += 1
         cell_area += area
         slvt_cells += vt.group(1) == "SL"
-        if HOLD_NAME.search(inst.getName()):
+        if HOLD_NAME.search(inst.getName()) or HOLD_MASTER.match(master.getName()):
             hold_cells += 1
             hold_area += area
     if cells == 0 or cell_area == 0:

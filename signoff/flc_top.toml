@@ -77,6 +77,30 @@ what   = "latch"
 names  = ["top_scan_lockup_*"]
 reason = "each of the 16 chains has a negative-level lockup latch after its two clk_l2 segments that lead into a slice and after its clk_reg segment"
 
+[[allow]]
+what   = "constant_output"
+names  = ["meta_req_data[10]", "meta_req_data[11]", "meta_req_data[12]",
+          "meta_req_data[13]", "meta_req_data[14]", "meta_req_data[15]",
+          "meta_req_data[26]", "meta_req_data[27]", "meta_req_data[28]",
+          "meta_req_data[29]", "meta_req_data[30]", "meta_req_data[31]",
+          "meta_req_data[42]", "meta_req_data[43]", "meta_req_data[44]",
+          "meta_req_data[45]", "meta_req_data[46]", "meta_req_data[47]",
+          "meta_req_data[58]", "meta_req_data[59]", "meta_req_data[60]",
+          "meta_req_data[61]", "meta_req_data[62]", "meta_req_data[63]"]
+reason = "bits 15:10 of each line's field in the metadata word are zero by the memory format (the interface, section 7.1), so the agent writes them as 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["meta_rsp_data[10]", "meta_rsp_data[11]", "meta_rsp_data[12]",
+          "meta_rsp_data[13]", "meta_rsp_data[14]", "meta_rsp_data[15]",
+          "meta_rsp_data[26]", "meta_rsp_data[27]", "meta_rsp_data[28]",
+          "meta_rsp_data[29]", "meta_rsp_data[30]", "meta_rsp_data[31]",
+          "meta_rsp_data[42]", "meta_rsp_data[43]", "meta_rsp_data[44]",
+          "meta_rsp_data[45]", "meta_rsp_data[46]", "meta_rsp_data[47]",
+          "meta_rsp_data[58]", "meta_rsp_data[59]", "meta_rsp_data[60]",
+          "meta_rsp_data[61]", "meta_rsp_data[62]", "meta_rsp_data[63]"]
+reason = "bits 15:10 of each line's field in the metadata word are zero by the memory format (the interface, section 7.1), and the agent reads only bits 9:0"
+
 # ---------------------------------------------------------------- coverage
 [[coverage.exclude]]
 module = "flc_evict_egress"

@@ -36,3 +36,23 @@ proc flc_repair_timing { args } {
     set_dont_use $small_cells
   }
 }
+
+# Hold repair can put a cell on one branch of an input port's net, which
+# leaves the port driving logic beside its buffer (scan_en at the top in
+# signoff_r1). Such a port gets one buffer ahead of all its loads, placed
+# by the detailed placement that follows in the top's tree stage.
+proc flc_buffer_input_ports {} {
+  set block [ord::get_db_block]
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if { [$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    if { [llength [$net getITerms]] > 1 } {
+      set name [regsub -all {[][]} [$port getName] _]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+        -buffer_name port_buffer_${name} -net_name port_net_${name}
+      utl::info FLW 933 "hold repair: buffer after input [$port getName]"
+    }
+  }
+}

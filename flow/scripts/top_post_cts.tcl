@@ -213,6 +213,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 # than the resizer's default share of 20% of the instances.
 source flow/scripts/hold_repair.tcl
 flc_repair_timing -max_buffer_percent 60
+flc_buffer_input_ports
 
 source flow/flc_top/evacuate.tcl
 evacuate_slices

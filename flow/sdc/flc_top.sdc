@@ -63,10 +63,13 @@ if {$mode eq "func"} {
   # SI pins only, which its Liberty view cannot show.
   # A netlist before the scan flops are swapped in has no SI pin, and an
   # empty list fails the constraint.
+  # The scan links between clk_l2 and clk_reg keep the crossing bound, so
+  # the false path is held within each clock.
   set scan_si [get_pins -quiet -hierarchical */SI]
   if {[llength $scan_si] > 0} {
-    # Paths that end at SI pins carry no functional data
-    set_false_path -to $scan_si
+    foreach clock {clk_l2 clk_reg} {
+      set_false_path -from [get_clocks $clock] -through $scan_si -to [get_clocks $clock]
+    }
   }
   # Paths into the slices' scan inputs end at SI pins inside each slice
   set slice_scan_in {}
