@@ -17,6 +17,7 @@ help:
 	@echo "model        reference model self-test and Murphi models"
 	@echo "cases        regenerate tests/cases from the reference model"
 	@echo "sim          build the testbench and run every test (own Verilator build)"
+	@echo "sim-powerup  the workload from random register start states, assertions on"
 	@echo "slice-*      flow stages of flc_slice (synth, floorplan, gp, place, ...)"
 	@echo "top-*        flow stages of flc_top"
 	@echo "ci           what .ci/run runs"
@@ -51,6 +52,25 @@ sim: sim-build
 	  $(SIM_DIR)/obj/Vflc_tb +test=$$t +period_ns=0.909 > $(SIM_DIR)/$$t.log 2>&1; \
 	  if grep -qx "BENCH PASS" $(SIM_DIR)/$$t.log && ! grep -q "BENCH FAIL" $(SIM_DIR)/$$t.log; then \
 	    echo "$$t: pass"; else echo "$$t: FAIL"; fail=1; fi; \
+	done; exit $$fail
+
+# The gate-level runs start every register at random, the reset registers
+# too, so this build starts the RTL the same way to catch checks that arm
+# before the reset from the pin has reached every unit.
+POWERUP_DIR   = build/sim_powerup
+POWERUP_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+
+.PHONY: sim-powerup
+sim-powerup:
+	mkdir -p $(POWERUP_DIR)
+	verilator --binary --timing --assert --x-initial unique -j $(SIM_CORES) --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Itb --top-module flc_tb -Mdir $(POWERUP_DIR)/obj \
+	  $(SIM_RTL) $(SIM_MODELS) tb/flc_tb_pkg.sv tb/flc_tb.sv
+	@fail=0; for s in $(POWERUP_SEEDS); do \
+	  $(POWERUP_DIR)/obj/Vflc_tb +test=workload +period_ns=0.909 \
+	    +verilator+rand+reset+2 +verilator+seed+$$s > $(POWERUP_DIR)/seed_$$s.log 2>&1; \
+	  if grep -qx "BENCH PASS" $(POWERUP_DIR)/seed_$$s.log && ! grep -q "BENCH FAIL" $(POWERUP_DIR)/seed_$$s.log; then \
+	    echo "seed $$s: pass"; else echo "seed $$s: FAIL"; fail=1; fi; \
 	done; exit $$fail
 
 # ---------------------------------------------------------------- own checks

@@ -140,14 +140,20 @@ module flc_down_station
   assign out_flit = {out_valid, out_body};
 
   // ---------------------------------------------------------------- checks
-  // Registers power up in any state, and a partition's reset may arrive
-  // a cycle late through the top's reset registers, so the checks wait
-  // for the first reset. The flag exists in simulation only.
-  bit reset_seen = 1'b0;
+  // Registers power up in any state, and so do the three reset registers
+  // between the pin and this station (two at the top, one in the slice). A
+  // low start value among them resets this station alone for a cycle or
+  // two while its neighbours still hold random state, so the checks wait
+  // for a reset held three cycles, which only the pin gives. The flags
+  // exist in simulation only.
+  bit [1:0] reset_low  = 2'b00;
+  bit       reset_seen = 1'b0;
 
-  always_ff @(posedge clk)
-    if (!rst_n)
+  always_ff @(posedge clk) begin
+    reset_low <= rst_n ? 2'b00 : {reset_low[0], 1'b1};
+    if (!rst_n && reset_low[1])
       reset_seen <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n) begin

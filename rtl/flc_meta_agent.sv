@@ -43,12 +43,17 @@ module flc_meta_agent
   localparam int SLOT_W  = $clog2(STATION_DEPTH);
   localparam int IDX_W   = $clog2(META_MSHRS);
 
-  // Registers power up in any state, so the assertions below wait for the
-  // first reset. The flag exists in simulation only.
-  bit reset_seen = 1'b0;
+  // Registers power up in any state, and so do the two reset registers
+  // between the pin and the agent. A low start value among them resets the
+  // agent alone while the slices still hold random state, so the assertions
+  // below wait for a reset held three cycles, which only the pin gives. The
+  // flags exist in simulation only.
+  bit [1:0] reset_low  = 2'b00;
+  bit       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_low <= rst_n ? 2'b00 : {reset_low[0], 1'b1};
+    if (!rst_n && reset_low[1]) begin
       reset_seen <= 1'b1;
     end
   end
