@@ -241,15 +241,23 @@ def main():
                  f"{len(sequential) - len(plain) - len(lockups)} SDFH, other flops or latches "
                  f"{len(plain)} {plain[:3] if plain else ''}")
 
-    # every chain ends in a lockup latch that drives its scan_out pin
+    # every chain ends in a lockup latch that drives its scan_out pin, alone
+    # or through port buffers
+    def driver_of(net):
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+        return drivers[0] if len(drivers) == 1 else None
+
     ended = 0
     for bterm in block.getBTerms():
         if not re.match(r"scan_out\[\d+\]$", bterm.getName()):
             continue
-        net = bterm.getNet()
-        drivers = [iterm.getInst().getMaster().getName() for iterm in net.getITerms()
-                   if iterm.isOutputSignal()] if net else []
-        if drivers and drivers[0].startswith("DLL"):
+        driver = driver_of(bterm.getNet())
+        for _ in range(4):
+            if driver is None or not driver.getMaster().getName().startswith("BUF"):
+                break
+            inputs = [iterm for iterm in driver.getITerms() if iterm.isInputSignal()]
+            driver = driver_of(inputs[0].getNet()) if len(inputs) == 1 else None
+        if driver is not None and driver.getMaster().getName().startswith("DLL"):
             ended += 1
     open_pins = []
     for inst in sequential:

@@ -55,7 +55,7 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS within -45 ps | 0 (worst +16.1 ps) | `runs/slice_grt_r4.rst`, 2df0664 |
 | Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -47.2 ps with 10,257 hold buffers | `runs/signoff_r1.rst` |
 | Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 64.9% routed | `scripts/layout_shares.py`, `runs/signoff_r1.rst` |
-| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup -14.4 ps at SS (61 endpoints), hold -18.8 ps at FF (3 endpoints) | `runs/signoff_r1.rst` |
+| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup -0.9 ps at SS (1 endpoint), hold -31.1 ps at FF (7 endpoints in func, 21 in shift, all on chain inputs) | `runs/signoff_r2.rst` |
 | Setup and hold, top, all modes, SS and FF, extracted | 0 | setup -177.2 ps at SS (1,554 endpoints), hold -159.5 ps at FF (1,168 endpoints), output hold -58.7 ps at FF | `runs/signoff_r1.rst` |
 | Setup and hold, flat, both levels extracted | 0 | setup -127.3 ps at SS, hold -152.6 ps at SS and -163.1 ps at FF; all 96 chain hop figures pass (least 99.8 ps) | `runs/signoff_r1.rst`, `scripts/flat_timing.py` |
 | Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 713.7 to 1,006.2 ps over 118,837 clock pins, flat at SS; the H-tree's spine and branches were routed on M2 to M5 (`runs/top_grt_r4.rst`) | `runs/signoff_r1.rst`, `scripts/flat_timing.py` |
@@ -64,7 +64,7 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 | Hold buffers, share of cell area | under 10% | slice 12.39% routed; top 15.16% routed (10,257 cells) | `scripts/layout_shares.py`, `runs/signoff_r1.rst` |
 | SLVT share of cells | at most 28% | slice 3.94% routed, top 2.18% routed | `scripts/layout_shares.py`, `runs/signoff_r1.rst` |
 | Static IR drop, slice and top | 0.7% and 1.8% | slice 0.58% (VSS); top 2.11% (VDD), over u_slice3 | `runs/signoff_r1.rst` |
-| DRC and LVS, slice | no class beyond a stock block's | pass (0 violations, 0 opens, 0 shorts) | `runs/signoff_r1.rst` |
+| DRC and LVS, slice | no class beyond a stock block's | pass (0 violations, 0 opens, 0 shorts) | `runs/signoff_r2.rst` |
 | DRC and LVS, top | no class beyond a stock block's | 11 DRC markers at routed wires (2 M6 bends, 9 M6 width multiples); 42 router violations on bus relay runs and H-tree taps; LVS 1 short (VDD to VSS through relay runs 21 and 366) | `runs/signoff_r1.rst` |
 
 Every open item is listed with its reason in `signoff/pending`. The table of
