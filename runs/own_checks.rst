@@ -27,6 +27,13 @@ With one chain too few expected (``--chains 15``) it exits 1::
 
   FAIL  scan chains            16 of 15 scan_out pins behind a lockup latch, 16 latches, open SE or SI 0
 
+Since the tree stage puts a buffer between each lockup latch and its
+scan_out port, the check follows the port through buffers to the latch. On
+the routed slice of ``signoff_r2`` it passes, and it failed on a copy in
+which ``scan_out_buffer_0`` takes a flop's QN instead of its latch::
+
+  FAIL  scan chains            15 of 16 scan_out pins behind a lockup latch, 16 latches, open SE or SI 0
+
 Scan shift simulation
 =====================
 
@@ -203,3 +210,14 @@ exits 1 with, among the other misses of that build::
 
 The same runs time all 118,837 clock pins in shift mode, against 11,397
 before shift mode left scan_en free (``flow/sdc/flc_top.sdc``).
+
+Hold-buffer share
+=================
+
+``scripts/layout_shares.py`` counts the cells that hold repair inserts
+(named ``holdN``) and, since the two-pass hold repair, every other cell
+whose master is one of the kit's hold cells (HB1xp67 to HB4xp67), which
+the hold pass makes of buffers already on a path. On the routed slice of
+``signoff_r2`` the share is 6.50% (10,022 cells, 738.2 of 11,348.8 um2).
+It failed on the routed slice of ``signoff_r1`` (12.39%) and on the top of
+the trial ``top_grt_r7`` (12.36%).

@@ -57,3 +57,5 @@ slice_cts_r5,flc_slice,cts,11.9,,-60.0,,,,"hold cells HB1 to HB4 freed for the h
 slice_cts_r6,flc_slice,cts,-17.1,,-49.9,,,,"hold repair in two passes, SI pins at 5 ps with HB1 only: 1540 HB4, 5740 HB1, 36 BUFx2 (495 um2); setup misses are scan_in to SI in flow mode (runs/slice_cts_r4.rst)"
 slice_cts_r7,flc_slice,cts,-16.8,,-49.5,,,19026,"as slice_cts_r6 with each SRAM clock buffer beside the leaf buffer it copies: late leaves 337 to 357 ps against 350 to 373 ps; 502 um2 of hold cells (runs/slice_cts_r4.rst)"
 top_grt_r7,flc_top,grt,,,,1424,,,"scratch clone at 6 threads: clock propagation stopped at the subtree roots for the main global route, so only the H-tree nets take the M6-M8 clock layers; H-tree guides on M6 and M7, leaf nets on M1 to M4; 1184 overflow on M7 (runs/top_grt_r7.rst)"
+signoff_r2,flc_slice,signoff,-0.9,-0.9,-31.1,0,0,11348.8,"stage-by-stage build from an empty build folder with the two-pass hold repair, SRAM clock buffers at their leaf and scan_out port buffers: detailed route 56 min to 0 violations; 26 checks pass, open slack only (setup 1 endpoint, hold on the down_in_flit chain input, 7 at FF); hold cells 6.50%; 40.93 mW (runs/signoff_r2.rst)"
+signoff_r2,flc_top,drt,-8.3,,2.4,1814,171,4513.9,"same run on the slice's final views: taps 332.1 to 333.6 ps, top registers 578.1 to 639.3 ps, WNS and hold after the tree at placement parasitics; hold cells 8.23% at global route; H-tree alone on M6-M8 gives 1814 overflowing edges (1543 on M7); detailed route at 171 violations after 28 passes when the session ended, no GDS or sign-off run (runs/signoff_r2.rst)"

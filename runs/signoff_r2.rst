@@ -55,3 +55,45 @@ IR drop                   0.58%             0.66% (VSS)
 ========================  ================  ================
 
 The run wrote its figures to ``runs/signoff.csv``.
+
+2 Top
+=====
+
+The top was built on the slice's final views (one session a corner, mean
+register arrival 269.9 ps at SS and 164.0 ps at FF). The tree stage put
+the eight taps at 332.1 to 333.6 ps at SS and the top's registers at 578.1
+to 639.3 ps, against 594.7 to 637.7 ps in ``top_full_r2``. After the two
+hold passes and the setup repair, at placement parasitics::
+
+  worst slack max -8.34
+  worst slack min 2.36
+
+against -47.2 ps of setup after the tree in ``signoff_r1``. The
+hold-buffer share at global route is 8.23% of cell area (3,982 cells,
+371.5 of 4,513.9 um2), against 15.16% routed in ``signoff_r1``. With the
+H-tree nets alone on the M6 to M8 clock layers, global route ended with
+1,814 overflowing edges, 1,543 on M7::
+
+  M7             3368187        203727            6.05%             0 /  5 / 1543
+  Total         11161020       1653956           14.82%             4 / 14 / 1814
+
+against 1,077 in ``signoff_r1``. Detailed routing converged slowly on
+that overflow: 11,234 violations after the first pass, 272 after the
+tenth and 171 after the 28th, an hour in. The build was stopped during the passes that followed
+at the end of the session, so the top of this run has no GDS and no
+sign-off run, flat timing, flat scan shift or four-state check.
+
+3 What comes next
+=================
+
+* Detailed routing of the top from this global route (``5_1_grt.odb``),
+  then its sign-off run, which will show whether the H-tree on M6 and M7
+  brings the extracted taps to the tree stage's estimate (332 ps), and
+  which is the first run of the gatesim, structure and constrained fixes.
+* The relay runs in zero-capacity via columns, now with 1,543 overflowing
+  M7 edges, which set the length of detailed routing at the top.
+* A routed ECO stage for the slice: its last misses are the chain input
+  ``down_in_flit[79]`` into ``u_down.entry_valid[*]`` (hold -31.1 ps at
+  FF) and one setup endpoint (-0.9 ps). The capture flops are on the
+  latest leaves of the register tree, so an earlier leaf for them, or
+  hold repair with no margin on the routed database, are the candidates.

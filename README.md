@@ -12,8 +12,9 @@ register port, the 544-bit pass-through bus and the clock H-tree.
 
 The routed slice (left, M3 to M6) and the routed top with its eight slices
 (right, M5 to M7: the bus relay runs on M7 over the two southern slices and
-the spine between the slice columns), both `scripts/layout_picture.py` on
-the GDS of the first `make signoff` from a clean checkout
+the spine between the slice columns), both `scripts/layout_picture.py`:
+the slice on the GDS of `signoff_r2` (`runs/signoff_r2.rst`), the top on
+that of the first `make signoff` from a clean checkout
 (`runs/signoff_r1.rst`).
 
 The specification is `doc/specification.rst`, the ports and registers are in
@@ -21,22 +22,26 @@ The specification is `doc/specification.rst`, the ports and registers are in
 plan is `doc/verification.rst`.
 
 **The design is not signed off.** `make signoff` has run end to end from a
-clean checkout (`runs/signoff_r1.rst`, 3 h 46 min): both levels to GDS,
-both sign-off runs, the own checks and flat timing. The slice's sign-off run
-passes 23 checks and leaves slack (setup -14.4 ps, hold -18.8 ps), one
-clock pin's slew and signal slews open. The top's passes 13 and is open on
-slack, clock skew and slew, signal slews, routing (42 violations on bus
-relay runs and H-tree taps), one LVS short, 11 DRC markers, IR drop
-(2.11% against 1.8%), and on the checks that ran on its final netlist for
-the first time: the RTL comparison (the agent's `entry_fields[1]` and
-four `meta_req_mask` bits differ from the synthesized netlist), the
-gate-level runs (a slice's credit check fires after reset) and the
-structure check (constant and unread metadata bits).
+clean checkout once (`runs/signoff_r1.rst`, 3 h 46 min): both levels to
+GDS, both sign-off runs, the own checks and flat timing. A second build
+with a new hold repair and the H-tree held to M6 and M7
+(`runs/signoff_r2.rst`) brought the slice to 26 passing checks with only
+slack open (setup -0.9 ps on one endpoint, hold -31.1 ps at FF on a chain
+input). Its top was still in detailed routing when the session ended, so
+the top's figures below are those of `signoff_r1` unless the table says
+otherwise. There the top is open on slack, clock skew and slew, signal
+slews, routing, one LVS short, 11 DRC markers, IR drop (2.11% against
+1.8%), the RTL comparison of its final netlist, the gate-level runs, the
+structure check and one crossing bound. Fixes for the last three are in
+the RTL checks, the constraints and `signoff/flc_top.toml`, and wait for
+the top's next sign-off run.
 
 ## RTL freeze
 
 The RTL is frozen as of this state. Later RTL changes need a reason from a
-report, a review or a failing test. At freeze the slice synthesizes to
+report, a review or a failing test. The only change since freeze is in
+simulation-only check code of the stations and the metadata agent, for
+the gate-level runs' failure after reset (`runs/gatesim_reset.rst`). At freeze the slice synthesizes to
 8,381 um2 of standard cells and 7,629 um2 of macro outlines, 16,010 um2 in
 all, which fill 52.4% of the partition core at the partition side of
 176.904 um (core 174.744 um square, four rows of margin on each side). 52.0%
@@ -53,17 +58,17 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 | Slice cells (`logic_cells`) | estimate 26,000; bar 78,000 | 54,647 (2.1 times the estimate, passes `size`) | `runs/signoff_r1.rst` |
 | Top cells before port buffers | estimate 13,000 | 13,348 (`logic_cells`, 13,378 synthesized), `size` passes | `runs/signoff_r1.rst` |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS within -45 ps | 0 (worst +16.1 ps) | `runs/slice_grt_r4.rst`, 2df0664 |
-| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -47.2 ps with 10,257 hold buffers | `runs/signoff_r1.rst` |
-| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 64.9% routed | `scripts/layout_shares.py`, `runs/signoff_r1.rst` |
+| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -8.3 ps (hold +2.4 ps) | `runs/signoff_r2.rst` |
+| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 62.5% routed | `scripts/layout_shares.py`, `runs/signoff_r2.rst` |
 | Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup -0.9 ps at SS (1 endpoint), hold -31.1 ps at FF (7 endpoints in func, 21 in shift, all on chain inputs) | `runs/signoff_r2.rst` |
 | Setup and hold, top, all modes, SS and FF, extracted | 0 | setup -177.2 ps at SS (1,554 endpoints), hold -159.5 ps at FF (1,168 endpoints), output hold -58.7 ps at FF | `runs/signoff_r1.rst` |
 | Setup and hold, flat, both levels extracted | 0 | setup -127.3 ps at SS, hold -152.6 ps at SS and -163.1 ps at FF; all 96 chain hop figures pass (least 99.8 ps) | `runs/signoff_r1.rst`, `scripts/flat_timing.py` |
 | Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 713.7 to 1,006.2 ps over 118,837 clock pins, flat at SS; the H-tree's spine and branches were routed on M2 to M5 (`runs/top_grt_r4.rst`) | `runs/signoff_r1.rst`, `scripts/flat_timing.py` |
 | Skew across the flat block | 100 ps | arrival spread 292.5 ps flat at SS | `runs/signoff_r1.rst`, `scripts/flat_timing.py` |
 | Tap arrival spread at SS | 20 ps | 5.1 ps extracted (485.7 to 490.8 ps) | `runs/signoff_r1.rst`, `scripts/flat_timing.py` |
-| Hold buffers, share of cell area | under 10% | slice 12.39% routed; top 15.16% routed (10,257 cells) | `scripts/layout_shares.py`, `runs/signoff_r1.rst` |
-| SLVT share of cells | at most 28% | slice 3.94% routed, top 2.18% routed | `scripts/layout_shares.py`, `runs/signoff_r1.rst` |
-| Static IR drop, slice and top | 0.7% and 1.8% | slice 0.58% (VSS); top 2.11% (VDD), over u_slice3 | `runs/signoff_r1.rst` |
+| Hold buffers, share of cell area | under 10% | slice 6.50% routed; top 8.23% at global route (15.16% routed in `signoff_r1`) | `scripts/layout_shares.py`, `runs/signoff_r2.rst` |
+| SLVT share of cells | at most 28% | slice 4.52% routed (`signoff_r2`), top 2.18% routed (`signoff_r1`) | `scripts/layout_shares.py` |
+| Static IR drop, slice and top | 0.7% and 1.8% | slice 0.66% (VSS, `signoff_r2`); top 2.11% (VDD), over u_slice3 (`signoff_r1`) | `runs/signoff_r2.rst`, `runs/signoff_r1.rst` |
 | DRC and LVS, slice | no class beyond a stock block's | pass (0 violations, 0 opens, 0 shorts) | `runs/signoff_r2.rst` |
 | DRC and LVS, top | no class beyond a stock block's | 11 DRC markers at routed wires (2 M6 bends, 9 M6 width multiples); 42 router violations on bus relay runs and H-tree taps; LVS 1 short (VDD to VSS through relay runs 21 and 366) | `runs/signoff_r1.rst` |
 
@@ -103,12 +108,10 @@ check, and flat timing with the tap spread from the sign-off runs' netlists
 and parasitics), and fails if any of them fails. `make signoff
 SIGNOFF_FLAGS=--record` also writes the runs' figures to `runs/signoff.csv`.
 From an empty build in a clean clone of 56586a8 it ran end to end in 3 h
-46 min and exited 2 on the open items (`runs/signoff_r1.rst`). Main
-differs from that commit by a guard for netlists without SI pins in the
-func-mode constraints (for the early run in CI) and by the reset
-crossing's register name in `signoff/flc_top.toml`, which the sign-off
-command's `crossings` check passed on that run's build; the rest of the
-run was not repeated. The top's sign-off run and the own checks run one after the
+46 min and exited 2 on the open items (`runs/signoff_r1.rst`). The flow has
+changed since (`runs/signoff_r2.rst`), and `make signoff` has not been run
+end to end on main. `make sim-powerup` runs the workload from twelve
+random register start states with the assertions on. The top's sign-off run and the own checks run one after the
 other, since side by side they needed more than the machine's 48 GB.
 `slice-eco-ties` patches a database routed before the tie cells were kept,
 and a clean rebuild does not need it.
@@ -122,35 +125,35 @@ top, and 28 of 30 and 19 of 20 at the slice, with an argument for each
 equivalent survivor, line and branch coverage after three written exclusions
 (in CI), the sign-off configurations with the locked limits, constraints by
 level and mode, both levels built from a clean checkout to GDS by one
-command, the slice's views for the top (one session a corner), and the
-top's clock trees as a flow stage (H-tree with an extracted tap spread of
-5.1 ps, register subtree fed from the taps). The slice's sign-off run
-passes 23 checks, among them gate-level runs of the bench, equivalence,
-LVS, DRC, routing, IR drop (0.58%) and power (41.8 mW). The top's passes 13
-(bench, coverage, mutants, size, placement, macros, grid, corners, sdc,
-exceptions, design, goals, lock), its final netlist matches its synthesized
-one, and its grid's via stacks are DRC clean. The scan shift simulation
-passes on the routed slice and, for the first time, on the routed flat top
-(118,667 flops); the four-state check passes on both routed levels.
+command (`signoff_r1`), the slice's views for the top (one session a
+corner), and the top's clock trees as a flow stage. The slice's sign-off
+run of `signoff_r2` passes 26 checks, among them gate-level runs of the
+bench, equivalence with the RTL, LVS, DRC, routing, clocks (port skew
+40.6 ps, clock slew 58.0 ps), electrical, IR drop (0.66%) and power
+(40.9 mW), and its hold cells take 6.50% of its cell area. The scan shift
+simulation and the four-state check passed on both routed levels of
+`signoff_r1`, and the slice's shift simulation passes on `signoff_r2`.
 
-Open, with the reason in `signoff/pending`: the slice's setup (-14.4 ps)
-and hold (-18.8 ps) misses, one clock pin's slew, its signal slews and
-scan_out port buffers, its hold-buffer share (12.39%); at the top, slack
-(setup -177.2 ps, hold -159.5 ps, output hold -58.7 ps), the port
-registers' skew (78 to 101 ps) and clock slew, signal slews, 42 router
-violations and one LVS short on bus relay runs that the global router
-sends down zero-capacity via columns over the southern slices, 11 DRC
-markers at routed wires, IR drop (2.11%), its hold-buffer share (15.16%),
-the RTL comparison (391 agent registers and four `meta_req_mask` bits),
-the gate-level runs (a slice's credit check after reset), constant and
-unread metadata bits, the crossing bound that the SI false path takes off
-32 scan paths, the insertion delay (up to 1,006 ps, with the H-tree routed on M2 to M5 in the
-spine) and the flat skew (292.5 ps). A routed ECO stage for the slice
-crashed in its detailed route and was taken out (`runs/slice_full_r1.rst`).
+Open, with the reason in `signoff/pending`: the slice's slack (one setup
+endpoint at -0.9 ps, and hold -31.1 ps at FF on the `down_in_flit` chain
+input, whose capture flops are on the latest leaves of its register
+tree); the top's detailed routing, sign-off run, flat timing and flat scan
+shift on the current flow (`signoff_r2` stopped in detailed routing with
+1,814 overflowing edges after global route); from `signoff_r1`, the top's
+slack, port register skew, clock and signal slews, routing violations and
+one LVS short on bus relay runs that the global router sends down
+zero-capacity via columns, 11 DRC markers, IR drop (2.11%), the RTL
+comparison of its final netlist, the insertion delay (up to 1,006 ps) and
+the flat skew (292.5 ps). The gate-level runs, the constant and unread
+metadata bits and the crossing bound of the scan links have fixes that
+the top's sign-off run has not yet seen. The slice has no routed ECO
+stage (`runs/slice_full_r1.rst`).
 
-`runs/signoff.csv` is written by the sign-off runs of `make signoff
-SIGNOFF_FLAGS=--record` and holds both levels' figures of `signoff_r1`.
+`runs/signoff.csv` is written by sign-off runs with `--record` and holds
+the slice's figures of `signoff_r2` and the top's of `signoff_r1`.
 
 The sign-off command is used as installed; no item is open for a fault of
 the command itself. The global router's treatment of the top routing layer
-over a block is worked round in the flow (`flow/flc_top/pre_route.tcl`).
+over a block is worked round in the flow (`flow/flc_top/pre_route.tcl`),
+and so is its choice of clock nets from the timing graph, by stopping clock
+propagation at the top's subtree roots during the main global route.
