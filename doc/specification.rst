@@ -586,6 +586,17 @@ every 20 um and dropped 2.11% over slice 3 against the top's 1.8% share
 (``signoff_r1``), so the pitch was halved, which doubles the stacks into the
 slices and halves the M9 resistance between sources.
 
+The core grid's M8 stops at the slices' halo. Over each slice, an M8 strap
+of 1.6 um lies on every one of the slice's M6 supply rows, of the row's
+net, widened away from its partner row (``flow/flc_top/slice_m8.tcl``). The
+M9 stacks land on those rows, so the M8 straps join every M9 strap of a net
+along the row. Without them, a pad's current reached a slice's middle only
+along the slice's 0.288 um M6, and the sign-off run, which draws a slice's
+whole current at its centre, read 2.91% with pads, twice as much under the
+west slices as under the east ones, whose centres lie 1.9 um from a strap
+under a pad against 15.6 um. With the straps, the same analysis with the
+slices' power alone read 1.47% (``runs/top_ir_r1.rst``).
+
 The static drop limit of 2.5% is shared between the levels, because their
 drops add. The slice, fed over its own M6 pins, gets 0.7%, and the top, which
 carries the whole block's current, gets 1.8%.

@@ -65,11 +65,16 @@ export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = flow/flc_top/pdn.tcl
+export POST_PDN_TCL        = flow/flc_top/slice_m8.tcl
 
 # ---------------------------------------------------------------- placement
 # The stage reports take longer than the resizer here, and placed timing
 # is read with make top-timing instead.
 export SKIP_REPORT_METRICS    = 1
+# Slews are repaired 10% under the limit, since the extracted wires of the
+# long spine nets came out slower than their estimates (203 pins over
+# 0.32 ns at SS in signoff_r3).
+export SLEW_MARGIN            = 10
 export PLACE_DENSITY_LB_ADDON = 0.20
 # Scan chains are stitched by location once the flops are placed.
 export POST_GLOBAL_PLACE_TCL  = flow/scripts/top_scan_stitch.tcl
