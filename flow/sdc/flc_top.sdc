@@ -55,22 +55,13 @@ set_false_path -hold -from [get_clocks clk_l2] -to [get_clocks clk_reg]
 # clk_l2 periods (9.999 ns) and its hold at the same edge as usual.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-  # With scan_en at 0 every scan flop takes D, and the kit's SI checks keep
-  # no condition on SE that case analysis would remove, so paths that end
-  # at an SI pin are no functional paths. scripts/prove_scan_func.py proves
-  # on both final netlists that every SE pin and every slice's scan_en pin
-  # follow scan_en through buffers, and that a slice's scan_in ports reach
-  # SI pins only, which its Liberty view cannot show.
-  # A netlist before the scan flops are swapped in has no SI pin, and an
-  # empty list fails the constraint.
-  # The scan links between clk_l2 and clk_reg keep the crossing bound, so
-  # the false path is held within each clock.
-  set scan_si [get_pins -quiet -hierarchical */SI]
-  if {[llength $scan_si] > 0} {
-    foreach clock {clk_l2 clk_reg} {
-      set_false_path -from [get_clocks $clock] -through $scan_si -to [get_clocks $clock]
-    }
-  }
+  # With scan_en at 0 every scan flop takes D. scripts/prove_scan_func.py
+  # proves on both final netlists that every SE pin and every slice's
+  # scan_en pin follow scan_en through buffers, and that a slice's scan_in
+  # ports reach SI pins only, which its Liberty view cannot show. A false
+  # path through the SI pins within each clock was dropped, since sign-off's
+  # exception audit found that it covered no path (signoff_r3). The scan
+  # links between clk_l2 and clk_reg keep the crossing bound.
   # Paths into the slices' scan inputs end at SI pins inside each slice
   set slice_scan_in {}
   foreach pin [get_pins -quiet u_slice*/scan_in*] {
