@@ -139,23 +139,24 @@ ci-layout: slice-check
 	signoff run signoff/flc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_early_top
 
 # ---------------------------------------------------------------- sign-off
-# Every level from the committed sources to GDS, the sign-off command on
-# each level and the own checks. Builds stop at the first failure; the
-# checks all run, and any failure fails the target. The slice's sign-off
-# run stands beside the top's flow, which needs only the slice's views; the
-# top's sign-off run and the own checks follow one after the other, since
-# side by side they needed more than 48 GB (runs/top_full_r2.rst).
+# Every level from the committed sources to GDS with the routed ECO stage,
+# the sign-off command on each level and the own checks. Builds stop at
+# the first failure. The checks all run, and any failure fails the target.
+# The slice's sign-off run stands beside the top's flow, which needs only
+# the slice's views. The top's sign-off run and the own checks follow one
+# after the other, since side by side they needed more than 48 GB
+# (runs/top_full_r2.rst).
 .PHONY: signoff signoff-build signoff-checks own-checks own-checks-layout flat-timing
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) slice-final
+	$(MAKE) slice-done
 	$(MAKE) slice-views SLICE_VIEW_STAGE=6_final
 	@mkdir -p build/signoff; status=0; built=1; \
 	signoff run signoff/flc_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/flc_slice > build/signoff/flc_slice.log 2>&1 & slice_run=$$!; \
-	$(MAKE) top-final || built=0; \
+	$(MAKE) top-done || built=0; \
 	if [ $$built -eq 1 ]; then \
 	  wait $$slice_run || status=1; \
 	  signoff run signoff/flc_top.toml $(SIGNOFF_FLAGS) --out build/signoff/flc_top || status=1; \
@@ -171,9 +172,9 @@ signoff:
 	exit $$status
 
 signoff-build:
-	$(MAKE) slice-final
+	$(MAKE) slice-done
 	$(MAKE) slice-views SLICE_VIEW_STAGE=6_final
-	$(MAKE) top-final
+	$(MAKE) top-done
 
 signoff-checks:
 	@status=0; \

@@ -53,7 +53,7 @@ define eco_route
 endef
 
 # ---------------------------------------------------------------- slice
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final slice-eco slice-eco-ties slice-check slice-timing
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final slice-eco slice-done slice-eco-ties slice-check slice-timing
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -97,6 +97,17 @@ slice-eco-ties:
 slice-eco:
 	$(call eco_route,$(SLICE_FLOW),build/flc_slice/results/asap7/flc_slice,$(SLICE_ECO_FROM),$(SLICE_ECO_VARIANT),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN))
 
+# Routed, repaired by the ECO stage once per global route, and finished.
+# The stamp is newer than the global route database once the stage has run.
+slice-done:
+	$(SLICE_FLOW) route
+	@if [ -f $(SLICE_RESULTS)/eco.done ] && [ $(SLICE_RESULTS)/eco.done -nt $(SLICE_RESULTS)/5_1_grt.odb ]; then \
+	  echo "slice-done: the ECO stage has run on this route"; \
+	else \
+	  $(MAKE) slice-eco SLICE_ECO_FROM=base SLICE_ECO_VARIANT=base && touch $(SLICE_RESULTS)/eco.done; \
+	fi
+	$(SLICE_FLOW) finish
+
 slice-check: slice-gp
 	python3 scripts/check_floorplan.py --config flow/flc_slice/config.mk \
 	  --odb $(SLICE_RESULTS)/3_3_place_gp.odb
@@ -111,7 +122,7 @@ slice-timing:
 	  | tee build/flc_slice/placed_timing.rpt
 
 # ---------------------------------------------------------------- top
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-done top-final
 
 # the synthesized netlist alone, which needs no slice views
 top-netlist:
@@ -142,4 +153,14 @@ top-eco:
 	$(call eco_route,$(TOP_FLOW),build/flc_top/results/asap7/flc_top,$(TOP_ECO_FROM),$(TOP_ECO_VARIANT),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
 
 top-final:
+	$(TOP_FLOW) finish
+
+# as slice-done
+top-done:
+	$(TOP_FLOW) route
+	@if [ -f $(TOP_RESULTS)/eco.done ] && [ $(TOP_RESULTS)/eco.done -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
+	  echo "top-done: the ECO stage has run on this route"; \
+	else \
+	  $(MAKE) top-eco TOP_ECO_FROM=base TOP_ECO_VARIANT=base && touch $(TOP_RESULTS)/eco.done; \
+	fi
 	$(TOP_FLOW) finish

@@ -87,6 +87,13 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Slews first: the flow's last repair ran on estimated wires, and one
+# scan-enable net of 68 clock-gate SE pins came out at 0.336 ns against
+# 0.32 ns once extracted (signoff_r3). The margin is the flow's own.
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] && $::env(SLEW_MARGIN) ne "" ? $::env(SLEW_MARGIN) : 0}]
+set cap_margin  [expr {[info exists ::env(CAP_MARGIN)] && $::env(CAP_MARGIN) ne "" ? $::env(CAP_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 source flow/scripts/hold_repair.tcl
 flc_repair_timing
 

@@ -142,6 +142,24 @@ while { [llength $queue] > 0 } {
 }
 utl::info FLW 963 "htree: $fixed subtree cells fixed in place"
 
+# ---------------------------------------------------------------- clk_reg drivers
+# The tree builder drove the clk_reg registers from BUFx12f leaves over up
+# to 66 um, and one clock pin came to 60.9 ps at TT against 60 ps
+# (u_reset.reg_rst_n in signoff_r3). Every clk_reg tree buffer is one size
+# up. clk_reg meets clk_l2 only through bounded crossings, whose bounds
+# ignore clock latency.
+set reg_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set resized 0
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_*clk_reg* [$inst getName]]
+       && [[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_L" } {
+    $inst swapMaster $reg_buffer
+    incr resized
+  }
+}
+utl::info FLW 964 "htree: $resized clk_reg tree buffers resized to BUFx16f"
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- fast corner
 # Early arrivals (the fast corner with its early derate) of the taps plus
 # the slice's fast latency, against the top's registers, as a check on
