@@ -69,3 +69,4 @@ top_cts_r2,flc_top,cts,-10.0,-35.4,-15.4,,,,"top registers on leaf drivers as in
 signoff_r3,flc_slice,signoff,12.1,0,-16.6,0,0,10667.2,"tree to leaf drivers, tree stage on signoff_r2's placement: detailed route 55.6 min to 0 violations; 24 passed, open slack (hold -0.4 ps at FF on 1 chain input, -16.6 ps on 9 scan hops in shift), electrical (SE slew 0.336 ns on cloned clock gates), lock renewed after the run; hold cells 3.37%, IR 0.47%, 39.66 mW, mean arrival 216.7 ps (runs/signoff_r3.rst)"
 signoff_r3,flc_top,signoff,-73.1,,-16.6,316,12,4445.2,"bus in the spine, scan share after slice 4, top registers on leaf drivers, on the slice's views of the same build: taps 316.8 to 318.3 ps, registers 527.2 to 570.5 ps; 12 M6 shorts and 2 LVS shorts on the tap nets' jogs over the slices; IR 2.92% with pad feeds; rtl, equiv, structure, gatesim pass; hold cells 4.57% (runs/signoff_r3.rst)"
 top_ir_r1,flc_top,pdn,,,,,,,"IR trials on signoff_r3's top grid in scratch sessions (the sign-off's IR script, slices' power alone): the sign-off draws each slice's current at its centre, and the drop is set by the slices' M6 rows from the nearest M9 strap under a pad (west 15.6 um, east 1.9 um); M9 stacks beside the centres changed nothing (2.86%), the core M8 pattern over the slices cut the stacks (7.35%), M8 straps over the slices' supply rows 2.91% to 1.47% VSS and 2.14% to 1.37% VDD (runs/top_ir_r1.rst)"
+top_grt_r9,flc_top,grt,,,,642,,,"tap nets' guides replaced after the main route (tap_access.tcl): 0 of 8 tap nets with M6 over a slice off the pin gcell, against 8 of 8; the overflow passes had brought the jogs back; signoff_r4's route ended with 642 overflow (M5 514, M6 66 incl. 44 tap edges the router still counts, M7 62), up from 316 after the 10% slew margin (runs/top_grt_r9.rst)"

@@ -97,11 +97,12 @@ export FLC_SDC_FILE           = $(SDC_FILE)
 
 # ---------------------------------------------------------------- routing
 # The slices take M1 to M6, so over them the top routes on M7 alone, and
-# only the H-tree's tap runs go there. The H-tree nets keep their double
-# width and spacing, and the trees below them are built without rules.
-# The eight tap nets still overflow 44 edges where they reach the slices'
-# thin M6 clock pins along M6 (runs/top_grt_r8.rst), so the route goes on
-# with that overflow until the pin is reached from M7.
+# only the H-tree's tap runs go there. The H-tree nets keep their triple
+# width and double spacing, and the trees below them are built without
+# rules. The router's overflow passes bring the eight tap nets back with M6
+# jogs over the slices, so their guides are replaced after the main route
+# (tap_access.tcl). The route still ends with overflow in the spine
+# (runs/top_grt_r9.rst), so it goes on with it.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = flow/flc_top/pre_route.tcl
 # The repair after global route puts long-wire buffers on routes over the

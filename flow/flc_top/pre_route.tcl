@@ -28,6 +28,10 @@ if { [llength $subtree_pins] == 0 } {
 }
 set ::grt_stopped_pins [concat $subtree_pins [list [get_ports clk_reg]]]
 
+# Straight guides for the H-tree tap nets, which the wrapper below puts
+# in after the main route.
+source flow/flc_top/tap_access.tcl
+
 # After 30 iterations with overflow left, the router drops the H-tree's
 # rule from one net and starts another 30, once for each of its 50 nets.
 # The rule is taken off for global routing and put back on the H-tree
@@ -62,6 +66,9 @@ if { [info commands ::flow_global_route] eq "" } {
     set status [catch {uplevel 1 [list ::flow_global_route {*}$args]} result options]
     foreach pins $::grt_stopped_pins {
       set_sense -type clock -positive $pins
+    }
+    if { $status == 0 } {
+      tap_guides
     }
     return -options $options $result
   }
