@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROLES = {"slow": r"ss|slow|wc", "fast": r"ff|fast|bc"}
@@ -39,12 +40,20 @@ def run(args, mode, role, libs):
         if not Path(env[name]).is_file():
             raise SystemExit(f"flat_timing: FAIL, {env[name]} not found")
     log = work / f"{mode}_{role}.log"
-    with open(log, "w") as handle:
-        result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
-                                 str(Path(__file__).with_name("flat_timing.tcl"))],
-                                env=env, stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
+    started = time.monotonic()
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+                                     str(Path(__file__).with_name("flat_timing.tcl"))],
+                                    env=env, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        stages = re.findall(r"^stage: (\S+) at", log.read_text(), re.M)
+        raise SystemExit(f"flat_timing: FAIL, {mode} {role} timed out after {args.timeout} s "
+                         f"in stage {stages[-1] if stages else 'none'} ({log})")
+    elapsed = time.monotonic() - started
     text = log.read_text()
     figures = dict(re.findall(r"^flat: (\S+) (.*)$", text, re.M))
+    figures["elapsed"] = f"{elapsed:.0f} s"
     if result.returncode != 0 or "clock_sinks" not in figures or "arrival_spread" not in figures:
         raise SystemExit(f"flat_timing: FAIL, {mode} {role} did not finish (exit {result.returncode}, {log})")
     for line in re.findall(r"^(?:Error|\[ERROR).*$", text, re.M):
@@ -61,6 +70,7 @@ def main():
     parser.add_argument("--fast-libs", required=True)
     parser.add_argument("--work", default="build/flat_timing")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for one mode and corner")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--tap-limit", type=float, default=TAP_SPREAD_LIMIT_PS,
                         help="arrival spread across the eight taps at SS, ps")

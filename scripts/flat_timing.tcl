@@ -6,14 +6,26 @@
 set corner $::env(FLAT_CORNER)
 set mode   $::env(FLAT_MODE)
 
+# The log is a file, which Tcl would flush only at exit, so a session that
+# stalls would show no stage at all.
+fconfigure stdout -buffering line
+
+set start [clock seconds]
+proc stage {name} {
+  puts [format "stage: %s at %d s" $name [expr {[clock seconds] - $::start}]]
+}
+
 # ---------------------------------------------------------------- design
+stage libraries
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
+stage netlists
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design flc_top
 
+stage parasitics
 read_spef $::env(FLAT_TOP_SPEF)
 for {set index 0} {$index < 8} {incr index} {
   read_spef -path u_slice$index $::env(FLAT_SLICE_SPEF)
@@ -21,10 +33,39 @@ for {set index 0} {$index < 8} {incr index} {
 
 # The top's SDC takes the mode from SIGNOFF_MODE and its port delays from
 # the mean register arrival, which now counts the slices' registers too.
+stage constraints
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
+
+# The slice's own SDC holds in func mode that its SI pins carry no
+# functional data (scan_en at 0, proved by scripts/prove_scan_func.py), and
+# the top's SDC cannot name them. Linked flat, that false path goes onto
+# the slices' SI pins here. Set with -through instead, it kept the first
+# timing update on one thread for over ten minutes.
+if { $mode eq "func" } {
+  set slice_si {}
+  foreach pin [get_pins -hierarchical */SI] {
+    if { [string match u_slice* [get_full_name $pin]] } {
+      lappend slice_si $pin
+    }
+  }
+  if { [llength $slice_si] == 0 } {
+    puts "Error: no SI pin found in the slices"
+    exit 1
+  }
+  set_false_path -to $slice_si
+  puts "flat: slice_si_false_path [llength $slice_si]"
+}
+
+# The port budgets have already propagated every clock and timed the whole
+# design. Setting a propagated clock again discards that timing (a minute
+# a session on the flat design), so only a clock still ideal is set.
+foreach clock [all_clocks] {
+  if { ![get_property $clock is_propagated] } {
+    set_propagated_clock $clock
+  }
+}
 
 proc figure {name value} {
   puts [format "flat: %s %s" $name $value]
@@ -41,6 +82,7 @@ proc worst {args} {
 # ---------------------------------------------------------------- whole block
 # find_timing_paths gives the worst path of the first path group, not of
 # the block, so the block's worst slack is read from worst_slack.
+stage block
 figure setup_wns [format "%.1f" [worst_slack -max]]
 figure hold_wns  [format "%.1f" [worst_slack -min]]
 figure setup_tns [format "%.1f" [total_negative_slack -max]]
@@ -51,6 +93,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 # ---------------------------------------------------------------- chain hops
 # Each hop is one register in the sending slice to one in the receiving
 # slice, through both slices' chain ports.
+stage hops
 set hops {0 1  1 2  2 3  4 5  5 6  6 7}
 foreach {from to} $hops {
   set through [get_pins u_slice$to/down_in_flit*]
@@ -64,6 +107,7 @@ report_checks -path_delay max -through [get_pins u_slice1/down_in_flit*]
 report_checks -path_delay min -through [get_pins u_slice1/down_in_flit*]
 
 # ---------------------------------------------------------------- top to slice
+stage crossings
 set into  {}
 set outof {}
 for {set index 0} {$index < 8} {incr index} {
@@ -84,6 +128,7 @@ report_checks -path_delay max -through $outof
 # ---------------------------------------------------------------- clock arrival
 # Late arrival of clk_l2 at every register and SRAM clock pin, from the port
 # with its driving cell, derated as timed.
+stage clock_arrival
 set sinks [all_registers -clock_pins -clock clk_l2]
 foreach inst [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   lappend sinks [get_pins [get_full_name $inst]/clk]
@@ -115,6 +160,7 @@ report_clock_skew
 # Late arrival of clk_l2 at the first cells inside each slice, where the
 # top's H-tree tap hands over to the slice's own tree. A slice whose clock
 # net reaches no timed cell input gets no figure, which the caller fails.
+stage taps
 set taps {}
 for {set index 0} {$index < 8} {incr index} {
   set arrival ""
@@ -142,3 +188,4 @@ if { [llength $taps] > 0 } {
   set taps [lsort -real $taps]
   figure tap_spread [format "%.1f" [expr {[lindex $taps end] - [lindex $taps 0]}]]
 }
+stage done

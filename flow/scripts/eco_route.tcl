@@ -213,6 +213,23 @@ foreach net [$block getNets] {
     incr changed_nets
   }
 }
+# Nets that the route stage left with violations are routed again too
+# (an M6 pin-access short at a slice edge in signoff_r4's top).
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { [file exists $drc_report] } {
+  set handle [open $drc_report]
+  set text [read $handle]
+  close $handle
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr changed_nets
+      utl::info FLW 996 "eco_route: [$net getName] routed again for a route violation"
+    }
+  }
+}
+
 set removed 0
 foreach name [array names master_before] {
   if { [$block findInst $name] eq "NULL" } {
