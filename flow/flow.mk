@@ -36,6 +36,10 @@ TOP_ECO_FROM           ?= base
 TOP_ECO_VARIANT        ?= eco
 TOP_ECO_SETUP_MARGIN   ?= 0
 TOP_ECO_HOLD_MARGIN    ?= 3
+# On the routed top, rebuffering from the loaded global routes stopped on
+# GRT-0703 (a route that reaches no pin position), so the top's ECO
+# repairs setup by sizing, pin swaps and cloning.
+TOP_ECO_SETUP_ARGS     ?= -skip_buffering -skip_buffer_removal
 
 # $(call eco_route,flow,results folder,from variant,variant,setup margin,hold margin)
 define eco_route
@@ -149,6 +153,7 @@ top-route:
 	$(TOP_FLOW) route
 
 # timing repair on the routed top, see eco_route above
+top-eco: export FLC_SETUP_REPAIR_ARGS = $(TOP_ECO_SETUP_ARGS)
 top-eco:
 	$(call eco_route,$(TOP_FLOW),build/flc_top/results/asap7/flc_top,$(TOP_ECO_FROM),$(TOP_ECO_VARIANT),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
 

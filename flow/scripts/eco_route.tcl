@@ -6,6 +6,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# A new variant has no report folder yet, and the router's DRC report
+# would fail at the end of an otherwise finished route.
+file mkdir $::env(REPORTS_DIR)
+
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 

@@ -10,7 +10,11 @@
 # routed parasitics differ little, so the SI pins are repaired to
 # SCAN_HOLD_MARGIN in a second pass with the smallest hold cell.
 proc flc_repair_timing { args } {
-  repair_timing_helper -setup {*}$args
+  set setup_args {}
+  if { [info exists ::env(FLC_SETUP_REPAIR_ARGS)] } {
+    set setup_args $::env(FLC_SETUP_REPAIR_ARGS)
+  }
+  repair_timing_helper -setup {*}$args {*}$setup_args
 
   set scan_pins {}
   foreach pin [all_registers -data_pins] {
