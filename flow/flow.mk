@@ -26,11 +26,13 @@ TOP_RESULTS   = build/flc_top/results/asap7/flc_top/base
 # of variant *_ECO_VARIANT, which the flow then fills, reports and streams.
 # The input is kept as 5_2_route_pre_eco.odb beside it. Each level repairs
 # to margins of its own, since the stage margins leave no setup room for
-# the last hold misses (runs/slice_eco_r2.rst).
+# the last hold misses (runs/slice_eco_r2.rst). At 3 ps of hold margin
+# the slice's ECO session read +0.4 ps where sign-off read -0.4 ps on one
+# chain input (signoff_r4), so the slice repairs hold to 6 ps.
 SLICE_ECO_FROM         ?= base
 SLICE_ECO_VARIANT      ?= eco
 SLICE_ECO_SETUP_MARGIN ?= 3
-SLICE_ECO_HOLD_MARGIN  ?= 3
+SLICE_ECO_HOLD_MARGIN  ?= 6
 
 TOP_ECO_FROM           ?= base
 TOP_ECO_VARIANT        ?= eco
