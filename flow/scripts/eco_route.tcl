@@ -101,8 +101,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 source flow/scripts/hold_repair.tcl
 flc_repair_timing
 
-# Hold repair leaves an endpoint where the cell would have to go in front
-# of the setup-critical branch too (RSZ-0064). Such a miss gets a hold
+# Hold repair leaves an endpoint under its margin where the cell would
+# have to go in front of the setup-critical branch too (RSZ-0064), and an
+# endpoint at +0.4 ps in this session read -0.4 ps at sign-off (signoff_r4). Such a miss gets a hold
 # cell on the one input along its fast path that has the most setup slack
 # to spare, so the slow branch keeps its timing.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -112,7 +113,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   # would free the timer's path objects.
   set misses {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100 \
-                      -endpoint_path_count 1 -slack_max 0] {
+                      -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
     set loads {}
     foreach point [lrange [get_property $path_end points] 1 end] {
       set pin [get_property $point pin]
@@ -225,7 +226,7 @@ if { [file exists $drc_report] } {
   set text [read $handle]
   close $handle
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet [string map {\\ {}} $name]]
+    set net [$block findNet $name]
     if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr changed_nets
