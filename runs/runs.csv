@@ -70,3 +70,8 @@ signoff_r3,flc_slice,signoff,12.1,0,-16.6,0,0,10667.2,"tree to leaf drivers, tre
 signoff_r3,flc_top,signoff,-73.1,,-16.6,316,12,4445.2,"bus in the spine, scan share after slice 4, top registers on leaf drivers, on the slice's views of the same build: taps 316.8 to 318.3 ps, registers 527.2 to 570.5 ps; 12 M6 shorts and 2 LVS shorts on the tap nets' jogs over the slices; IR 2.92% with pad feeds; rtl, equiv, structure, gatesim pass; hold cells 4.57% (runs/signoff_r3.rst)"
 top_ir_r1,flc_top,pdn,,,,,,,"IR trials on signoff_r3's top grid in scratch sessions (the sign-off's IR script, slices' power alone): the sign-off draws each slice's current at its centre, and the drop is set by the slices' M6 rows from the nearest M9 strap under a pad (west 15.6 um, east 1.9 um); M9 stacks beside the centres changed nothing (2.86%), the core M8 pattern over the slices cut the stacks (7.35%), M8 straps over the slices' supply rows 2.91% to 1.47% VSS and 2.14% to 1.37% VDD (runs/top_ir_r1.rst)"
 top_grt_r9,flc_top,grt,,,,642,,,"tap nets' guides replaced after the main route (tap_access.tcl): 0 of 8 tap nets with M6 over a slice off the pin gcell, against 8 of 8; the overflow passes had brought the jogs back; signoff_r4's route ended with 642 overflow (M5 514, M6 66 incl. 44 tap edges the router still counts, M7 62), up from 316 after the 10% slew margin (runs/top_grt_r9.rst)"
+slice_eco_r4,flc_slice,eco,5.75,,,,,,"routed ECO stage on signoff_r3's slice route at 3 ps hold margin: 22 buffers for slew; figures from the ECO session (runs/signoff_r4.rst)"
+slice_eco_r5,flc_slice,eco,,,,,,,"as slice_eco_r4 at 6 ps hold margin, since sign-off read one chain input 0.8 ps worse than the ECO session (runs/signoff_r4.rst)"
+slice_eco_r6,flc_slice,eco,,,,,0,,"as slice_eco_r5 with the mend pass on endpoints under the margin and the router's violation nets found by stored names: detailed route to 0 violations (runs/signoff_r4.rst)"
+signoff_r4,flc_slice,signoff,3.95,,0.089,0,0,,"sign-off run on slice_eco_r6: 27 passed, slack and electrical failed only on their stale pending rows, which were removed; the repeat was lost with the machine (runs/signoff_r4.rst)"
+signoff_r4,flc_top,eco,-37.4,,-4.8,642,1,,"top from its floorplan with M8 straps over the slices and tap guides: taps 316.8 to 318.3 ps, middle band 28 ps late; detailed route 3 violations in 24 min; routed ECO -73.3 to -37.4 ps setup and -26.5 to -4.8 ps hold (ECO session); --only ir,routing: IR VSS 1.77% VDD 1.37%, routing 2 items; full sign-off lost with the machine (runs/signoff_r4.rst)"
