@@ -724,6 +724,19 @@ The root's run of 315 um on M5 reaches its loads with a slew of 112 to
 SLVT bring the latest pin to 203.3 ps (a trial of the tree alone), but the
 plan keeps the clock in LVT.
 
+Routed and extracted, the taps come in later than the tree stage gives.
+Flat timing on the routed top of ``signoff_r3`` (``flat_mixed_r1``, linked
+with a slice of a later build) read the taps at 410 to 428 ps at SS, where
+the tree stage of the same top gave 316.8 to 318.3 ps: the clock wire
+estimate of the tree stage is about 30% optimistic on the H-tree's runs.
+With the slice's 225 ps share on top, the latest pins then arrive at up to
+715.8 ps against 595 ps. The budget above therefore does not hold once
+routed. The two ways to close it are a tree stage that estimates the
+H-tree's runs with their extracted resistance, so that its buffers are
+sized to the routed figure, and a shorter pin-to-tap path (a root at the
+centre of the outline fed from a clock pin there, which the pin plan does
+not have). Neither has been built.
+
 12.4 Chain hop
 --------------
 
