@@ -124,21 +124,22 @@ release run. The latest measured figures are listed below.
 =================================================  ===================  =================  ========================
 Figure                                             SS                   FF                 Run
 =================================================  ===================  =================  ========================
-Slice registers after the slice's pin, mean        274.3 ps             163.0 ps           ``signoff_r2``, slice
-Taps after the block's pin, tree stage             332.1 to 333.6 ps    not recorded       ``signoff_r2``, top
-Taps after the block's pin, extracted              485.7 to 490.8 ps    spread 5.0 ps      ``signoff_r1``, flat
-Top's registers after the block's pin, mean        851.8 ps             not recorded       ``signoff_r1``, top
-Any register or SRAM after the block's pin         713.7 to 1,006.2 ps  512.8 to 783.7 ps  ``signoff_r1``, flat
+Slice registers after the slice's pin, mean        216.7 ps             131.4 ps           ``signoff_r4``, slice views
+Taps after the block's pin, tree stage             316.8 to 318.3 ps    not recorded       ``signoff_r4``, top
+Taps after the block's pin, routed                 410 to 428 ps        not recorded       ``flat_mixed_r1``
+Any register or SRAM after the block's pin         583.3 to 715.8 ps    not recorded       ``flat_mixed_r1``
+Arrival spread over the block                      132.5 ps             100.4 ps           ``flat_mixed_r1``
 =================================================  ===================  =================  ========================
 
-In ``signoff_r1`` the H-tree's spine and branch nets were routed on M2 to M5,
-so the taps arrived about 155 ps later than the tree stage predicted and the
-block missed its insertion and skew limits. The top's registers were then
-about 95 ps later than the slices' registers (851.8 ps against the taps plus
-the slice's 268.5 ps), against the 10 ps allowed. The flow has since held
-the H-tree to M6 and M7, and no sign-off run of the top has measured that
-tree yet. None of the figures above is therefore one to which
-the chip's tree can be balanced.
+The H-tree runs on M6 and M7 since ``signoff_r3``. Routed, its taps arrive
+about 100 ps later than the tree stage predicts (the specification, section
+12.3), so the top's register subtrees, balanced at the tree stage to the
+taps plus the slice's mean, and the slices' registers both move with it, but
+the latest pins then miss the 595 ps limit and the spread misses 100 ps.
+``flat_mixed_r1`` links the slice of one build with the top of an earlier
+one, so its figures show the tree's behaviour and are not the block's. None
+of the figures above is therefore one to which the chip's tree can be
+balanced; the release run's flat timing gives those.
 
 3.2 Scan shift
 --------------
@@ -158,8 +159,11 @@ lockup latch.
 VDD and VSS enter on the block's M9 straps, which are its only supply pins.
 The straps are 1.6 um wide and run north to south over the whole outline in
 VDD and VSS pairs, 0.8 um apart, one pair every 10 um. M8 straps of 1.6 um
-every 8 um run east to west beneath them, and each M9 strap drops to every M6
-supply strap of a slice that it crosses through a stack of two cut columns.
+every 8 um run east to west beneath them outside the slices, and over each
+slice an M8 strap of 1.6 um lies on every one of the slice's M6 supply rows.
+Each M9 strap drops to every M6 supply strap of a slice that it crosses
+through a stack of two cut columns, and the M8 straps over a slice join the
+M9 straps of a net along each row.
 
 4.2 Static drop
 ---------------
@@ -170,20 +174,21 @@ The shares and the latest figures are listed below. Each figure is the
 sign-off's static analysis at the typical corner with the power of the
 workload run.
 
-=====  =====  ==================================  ==============
-Level  Share  Measured                            Run
-=====  =====  ==================================  ==============
-Slice  0.7%   0.66% on VSS                        ``signoff_r2``
-Top    1.8%   2.11% on VDD, M9 pairs every 20 um  ``signoff_r1``
-Block  2.5%   2.69% (slice 0.58%, top 2.11%)      ``signoff_r1``
-=====  =====  ==================================  ==============
+=====  =====  ==========================================  ==============
+Level  Share  Measured                                    Run
+=====  =====  ==========================================  ==============
+Slice  0.7%   0.47%                                       ``signoff_r3``
+Top    1.8%   1.77% on VSS, 1.37% on VDD, fed at pads     ``signoff_r4``
+Block  2.5%   2.24% (slice 0.47%, top 1.77%), two builds  as above
+=====  =====  ==========================================  ==============
 
-The shares assume that the chip's grid above M9 feeds each net at pad-sized
-points on its M9 straps, 40 um apart (the specification, section 11). The
-drop in the chip's grid above those points is the chip's and is not part of
-the 2.5%. The top's sign-off configuration names no feed points, so its runs
-feed each net over the whole length of its M9 pins, which is more favourable
-than the assumption (section 9).
+The shares assume that the chip's grid above M9 feeds each net at 16 um
+pads on a 40 um grid, VDD and VSS half a pitch apart (the specification,
+section 11), and the top's sign-off runs since ``signoff_r3`` feed each net
+at such points. The drop in the chip's grid above those points is the
+chip's and is not part of the 2.5%. The top's figure of ``signoff_r4`` was
+read with the slice power of an earlier ECO of the same slice route, and the
+two levels' figures come from different builds.
 
 5 Resets
 ========
@@ -298,15 +303,13 @@ built, are written the same way by ``make slice-views``.
 The items below were not checked, or were checked only in part.
 
 * The block is not signed off, and ``signoff/pending`` lists each open item
-  with its figure. The slice of ``signoff_r2`` is open on slack alone (setup
-  -0.9 ps at SS on one endpoint, hold -31.1 ps at FF on a chain input). The
-  top was last run through sign-off in ``signoff_r1``, where it is open on
-  slack, clocks, electrical rules, routing, DRC, LVS (one short), IR drop, the
-  gate-level runs, both netlist comparisons, structure, one crossing bound and
-  the levels check. The insertion delay, the skew, the top's hold-buffer share
-  and flat timing miss their targets in the same run. The current floorplan
-  of the top, with the bus and the agent in the spine and M9 pairs every
-  10 um, was last recorded at global routing (``top_grt_r8``).
+  with its figure. The slice of ``signoff_r4`` passed every check once its
+  stale pending rows were removed, but the run without them was lost with
+  its machine. The top of ``signoff_r4`` was read only on IR drop (passes)
+  and routing (two violations); it is open on slack, routing, DRC, LVS,
+  clocks, electrical rules and the levels check, with its last full
+  sign-off run in ``signoff_r3``. Insertion delay, skew and flat timing
+  miss their targets (``flat_mixed_r1``).
 * The kit has no antenna rules, so the antenna check has nothing to judge,
   and the LEF view carries no antenna figures for the chip's own check.
 * The 48 SRAMs are the kit's ``fakeram7_64x256`` and ``fakeram_256x64``,
@@ -315,17 +318,14 @@ The items below were not checked, or were checked only in part.
   workload's activity, 18.7 mW for the six of a slice in ``signoff_r2``
   against the 21 mW of the specification, section 11. Every timing, power and
   IR figure that includes them is an estimate.
-* The static drop with the specification's feed points, 40 um apart on M9,
-  has not been analysed, nor has the drop of the current grid with M9 pairs
-  every 10 um. Current density is not judged, and the kit gives no limit for
-  it.
+* The static drop is analysed with the slices' current drawn at their
+  centres, as the sign-off command models a partition. Current density is
+  not judged, and the kit gives no limit for it.
 * ``scripts/flat_timing.py`` reports the block's worst slack, each chain hop
   between slices and two lumped directions between the top and the slices.
   The L2 streams, the credits between slices and the scan links appear only in
-  the block's worst slack. Its last run is that of ``signoff_r1``, on the
-  earlier floorplan.
-* The clock latency of the current H-tree has not been measured (section
-  3.1).
+  the block's worst slack. Its last run, ``flat_mixed_r1``, linked a slice
+  and a top of different builds.
 * Every scan chain was shifted in simulation on the routed levels of
   ``signoff_r1`` (16 chains, 118,667 flops), but no test patterns or fault
   coverage are provided.
