@@ -8,6 +8,15 @@
 # takes no wire. Detailed routing keeps to M7.
 set_routing_layers -signal M2-M8 -clock M6-M8
 set_global_routing_layer_adjustment M2-M7 0.25
+# The spine between the slice columns, 35.6 um wide, carries the bus, the
+# stations' and the agent's wiring and the scan links between slices
+# vertically. At 0.25 its M5 gcells, 11 tracks each, count 8, and the
+# 30 passes ended with 503 overflowing M5 edges, 465 of them in the gcell
+# column at the spine's east edge, where the scan links between slices 7,
+# 6, 5 and 4 run 10 to a gcell. Detailed routing of signoff_r4 cleared
+# 514 such edges. At 0.15 the same tree stage ended with 29 on M5 and 122
+# in all (runs/top_grt_r12.rst).
+set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M8 1.0
 
 # The router takes its clock nets from the timing graph, so the clock
