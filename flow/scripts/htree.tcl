@@ -390,7 +390,11 @@ dict for {band sinks} $band_sinks {
 # The deck bars M6 and M7 widths that are even multiples of the 32 nm
 # minimum, and the double-width rule left 14 M6.W.3 and 2 M7.W.3 markers
 # on the tree's wires (signoff_r3), so the tree runs at triple width.
-create_ndr -name htree_3w2s -width {M6 0.096 M7 0.096} -spacing {M6 0.064 M7 0.064}
+# The technology's spacing table asks 0.072 um beside any M6 or M7 wire
+# wider than 0.033 um, and a rule spacing of 0.064 um left one M7 spacing
+# violation between htree_west_out and a signal net (signoff_r4), so the
+# rule spaces at 0.072 um.
+create_ndr -name htree_3w2s -width {M6 0.096 M7 0.096} -spacing {M6 0.072 M7 0.072}
 foreach net $tree_nets {
   assign_ndr -ndr htree_3w2s -net [$net getName]
 }
