@@ -76,3 +76,4 @@ slice_eco_r6,flc_slice,eco,,,,,0,,"as slice_eco_r5 with the mend pass on endpoin
 signoff_r4,flc_slice,signoff,3.95,,0.089,0,0,,"sign-off run on slice_eco_r6: 27 passed, slack and electrical failed only on their stale pending rows, which were removed; the repeat was lost with the machine (runs/signoff_r4.rst)"
 signoff_r4,flc_top,eco,-37.4,,-4.8,642,1,,"top from its floorplan with M8 straps over the slices and tap guides: taps 316.8 to 318.3 ps, middle band 28 ps late; detailed route 3 violations in 24 min; routed ECO -73.3 to -37.4 ps setup and -26.5 to -4.8 ps hold (ECO session); --only ir,routing: IR VSS 1.77% VDD 1.37%, routing 2 items; full sign-off lost with the machine (runs/signoff_r4.rst)"
 top_grt_r12,flc_top,grt,,,,122,,,"scratch clone at 4 threads on slice views of signoff_r5's tree stage: the spine's M5 is full at the 0.25 adjustment and 465 of 503 M5 edges lie in its east-edge gcell column, where the scan links between slices 7 to 4 run; M5 at 0.15 gives 122 overflowing edges in all against 763 (runs/top_grt_r12.rst)"
+top_cts_r12,flc_top,cts,,,,,,,"scratch tree stage on slice views of signoff_r5's tree stage: the middle band fed from tap 5 at the north split in one run of 153 um instead of tap 6 in two runs: its mean 555.2 ps after 1 pad against 562.5 ps after none, target 556.6 ps (runs/top_cts_r12.rst)"

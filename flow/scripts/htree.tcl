@@ -20,6 +20,10 @@ set tap_cell      BUFx24_ASAP7_75t_L
 set subtree_cell  BUFx12f_ASAP7_75t_L
 set delay_cell    BUFx4f_ASAP7_75t_L
 set spine_step    130.0
+# A band root's feed climbs the spine in runs of at most feed_step, so that
+# each band, the middle one fed from a north split channel 153 um away
+# included, has one run and three cells from its tap (top_cts_r12).
+set feed_step     160.0
 
 # Mean clock latency inside a slice, from the clk_l2 pin to its registers.
 # The slice view's clock tree path gives it once the view comes from a
@@ -344,7 +348,7 @@ foreach iterm $leaf_inputs {
 # the side of the channel that the feed buffer takes (away from the tap row)
 set band_feeds [list \
   north  0 $west_x $north_y  0.81 \
-  middle 6 $east_x $south_y  0.81 \
+  middle 5 $east_x $north_y -0.81 \
   south  3 $west_x $south_y -0.81]
 set tap_of [dict create {*}$taps]
 
@@ -367,7 +371,7 @@ foreach {band tap line_x split_y side} $band_feeds {
   set net [clock_buffer htree_top_${band}_0 $tree_cell $root_x $feed_y $net]
   lappend tree_nets $net
   set span  [expr {$root_y - $feed_y}]
-  set steps [expr {max(1, int(ceil(abs($span) / $spine_step)))}]
+  set steps [expr {max(1, int(ceil(abs($span) / $feed_step)))}]
   for {set step 1} {$step < $steps} {incr step} {
     set net [clock_buffer htree_top_${band}_$step $tree_cell $root_x [expr {$feed_y + $step * $span / $steps}] $net]
     lappend tree_nets $net
