@@ -1,18 +1,18 @@
 name,figure,value
 flc_slice,bench_cycles,6471
 flc_slice,bench_l2_beat_rate_pct,100
-flc_slice,cell_area_um2,10667.2
+flc_slice,cell_area_um2,10732.9
 flc_slice,core_area_um2,30526
 flc_slice,die_area_um2,31295
 flc_slice,excepted_endpoints,14251
 flc_slice,exceptions,3
-flc_slice,hold_slack_ns,-0.016556
+flc_slice,hold_slack_ns,0.002793
 flc_slice,period_ns,0.909
-flc_slice,power_mw,39.6598
-flc_slice,setup_slack_ns,0.012133
-flc_slice,synth_cells,55070
-flc_slice,timed_endpoints,64518
-flc_slice,wire_length_um,626163
+flc_slice,power_mw,39.6556
+flc_slice,setup_slack_ns,0.002724
+flc_slice,synth_cells,55069
+flc_slice,timed_endpoints,64509
+flc_slice,wire_length_um,625039
 flc_top,bench_cycles,6471
 flc_top,bench_l2_beat_rate_pct,100
 flc_top,cell_area_um2,4445.21
