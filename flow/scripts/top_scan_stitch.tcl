@@ -195,17 +195,29 @@ proc thread { source flops latch_name } {
   return $output
 }
 
-# Moves a flop whose output drives no port to the end of the list, so the
-# chain end can take the scan_out port without joining two ports.
-proc port_free_last { flops } {
-  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    set net [[[lindex $flops $index 2] findITerm QN] getNet]
-    if { $net == "NULL" || [llength [$net getBTerms]] == 0 } {
-      set record [lindex $flops $index]
-      return [concat [lreplace $flops $index $index] [list $record]]
-    }
+# Moves a flop that may end a segment to the end of the list. The end flop
+# drives the lockup latch or the scan_out port, which are loads outside the
+# scan path, so it must drive no port of its own (two ports would join) and
+# must not be a synchronizer's first stage, which the crossing check allows
+# to feed its second stage alone. In signoff_r5 chain 6's clk_reg share
+# ended on u_reg_bridge.u_sync_ack.stage1 and failed that check.
+proc end_flop_last { flops } {
+  if { [llength $flops] == 0 } {
+    return $flops
   }
-  return $flops
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $flops $index 2]
+    set net  [[$flop findITerm QN] getNet]
+    if { $net != "NULL" && [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    if { [regexp {\.u_sync_[^.]*\.stage1} [$flop getName]] } {
+      continue
+    }
+    set record [lindex $flops $index]
+    return [concat [lreplace $flops $index $index] [list $record]]
+  }
+  utl::error FLW 956 "top_scan_stitch: no flop can end a segment"
 }
 
 # Cuts the net between a slice output and its RTL load, and returns the
@@ -233,8 +245,8 @@ set chain_file [expr {[info exists ::env(TOP_SCAN_CHAIN_FILE)] ? $::env(TOP_SCAN
 set listing [open $chain_file w]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set clk_reg_part [out_and_back [lindex $clk_reg_lanes $chain]]
-  set clk_l2_part  [port_free_last [out_and_back [lindex $clk_l2_lanes $chain]]]
+  set clk_reg_part [end_flop_last [out_and_back [lindex $clk_reg_lanes $chain]]]
+  set clk_l2_part  [end_flop_last [out_and_back [lindex $clk_l2_lanes $chain]]]
 
   # slice 4 to scan_out, clk_reg share first
   lassign [cut_after u_slice4 $chain] source load
