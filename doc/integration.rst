@@ -124,8 +124,8 @@ release run. The latest measured figures are listed below.
 =================================================  ===================  =================  ========================
 Figure                                             SS                   FF                 Run
 =================================================  ===================  =================  ========================
-Slice registers after the slice's pin, mean        216.7 ps             131.4 ps           ``signoff_r4``, slice views
-Taps after the block's pin, tree stage             316.8 to 318.3 ps    not recorded       ``signoff_r4``, top
+Slice registers after the slice's pin, mean        218.8 ps             135.1 ps           ``signoff_r5``, slice views
+Taps after the block's pin, tree stage             316.9 to 318.4 ps    not recorded       ``signoff_r5``, top
 Taps after the block's pin, routed                 410 to 428 ps        not recorded       ``flat_mixed_r1``
 Any register or SRAM after the block's pin         583.3 to 715.8 ps    not recorded       ``flat_mixed_r1``
 Arrival spread over the block                      132.5 ps             100.4 ps           ``flat_mixed_r1``

@@ -77,3 +77,5 @@ signoff_r4,flc_slice,signoff,3.95,,0.089,0,0,,"sign-off run on slice_eco_r6: 27 
 signoff_r4,flc_top,eco,-37.4,,-4.8,642,1,,"top from its floorplan with M8 straps over the slices and tap guides: taps 316.8 to 318.3 ps, middle band 28 ps late; detailed route 3 violations in 24 min; routed ECO -73.3 to -37.4 ps setup and -26.5 to -4.8 ps hold (ECO session); --only ir,routing: IR VSS 1.77% VDD 1.37%, routing 2 items; full sign-off lost with the machine (runs/signoff_r4.rst)"
 top_grt_r12,flc_top,grt,,,,122,,,"scratch clone at 4 threads on slice views of signoff_r5's tree stage: the spine's M5 is full at the 0.25 adjustment and 465 of 503 M5 edges lie in its east-edge gcell column, where the scan links between slices 7 to 4 run; M5 at 0.15 gives 122 overflowing edges in all against 763 (runs/top_grt_r12.rst)"
 top_cts_r12,flc_top,cts,,,,,,,"scratch tree stage on slice views of signoff_r5's tree stage: the middle band fed from tap 5 at the north split in one run of 153 um instead of tap 6 in two runs: its mean 555.2 ps after 1 pad against 562.5 ps after none, target 556.6 ps (runs/top_cts_r12.rst)"
+signoff_r5,flc_slice,signoff,2.7,0,2.8,0,0,10733,"make signoff from an empty build at 16fc770: slice to GDS with the routed ECO (setup +4.1, hold +6.0 ps in its session), 27 of 28 items pass; static drop 0.727% at a rail dead end beside an SRAM halo under clock drivers (runs/signoff_r5.rst)"
+signoff_r5,flc_top,signoff,-64.1,-3205,2.2,251,1,4651.2,"same run: M5 adjustment 0.15, middle band from tap 5, H-tree spacing 0.072 um; detailed route 3 violations, 1 after ECO; 20 pass, LVS and clocks pass (stale rows removed); open: crossings (scan chain end on a synchronizer), IR 1.86%, 1 M6 short, 178 M8.L.1, setup -64.1 ps at agent clock gate enables, 43 slew pins, levels (runs/signoff_r5.rst)"

@@ -15,16 +15,16 @@ flc_slice,timed_endpoints,64509
 flc_slice,wire_length_um,625039
 flc_top,bench_cycles,6471
 flc_top,bench_l2_beat_rate_pct,100
-flc_top,cell_area_um2,4445.21
+flc_top,cell_area_um2,4651.15
 flc_top,core_area_um2,307298
 flc_top,die_area_um2,309881
 flc_top,excepted_endpoints,764
-flc_top,exceptions,7
-flc_top,hold_slack_ns,-0.022749
+flc_top,exceptions,6
+flc_top,hold_slack_ns,0.00222
 flc_top,max_delays_ns,10.909
 flc_top,period_ns,0.909
-flc_top,power_mw,344.328
-flc_top,setup_slack_ns,-0.073101
+flc_top,power_mw,344.766
+flc_top,setup_slack_ns,-0.064088
 flc_top,synth_cells,13263
-flc_top,timed_endpoints,43223
-flc_top,wire_length_um,861879
+flc_top,timed_endpoints,47996
+flc_top,wire_length_um,868995

@@ -66,3 +66,93 @@ Power                             39.66 mW                39.66 mW
 Static IR drop                    0.47%                   0.727%
 Detailed route                    55.6 min, 0 violations  48 min, 0 violations
 ================================  ======================  ======================
+
+2 Top
+=====
+
+The top was built on the slice's views of this run. Floorplan and placement
+took 17 min, the tree stage 11 min and global route 6 min. The tree stage
+put the taps at 316.9 to 318.4 ps and balanced the register bands to a
+target of 536.3 ps::
+
+  htree: north band, 831 registers, late 540.3 to 551.9 ps (mean 547.2), early 294.1 to 303.1 ps (mean 299.6)
+  htree: middle band, 783 registers, late 521.8 to 544.2 ps (mean 534.3), early 286.0 to 299.1 ps (mean 293.6)
+  htree: south band, 3087 registers, late 529.7 to 561.9 ps (mean 546.4), early 287.3 to 304.2 ps (mean 295.6)
+
+The middle band, fed from the north split since ``top_cts_r12``, is no
+longer the late one (562.3 ps in ``signoff_r4``). The south band now lies
+10 ps over the target without a pad, and the north band's one pad put it
+11 ps over. Setup after the tree was -2.8 ps and hold +5.0 ps at placement
+parasitics. Global route ended with 251 overflowing edges (168 on M5, 64 on
+M6, 19 on M7) against 642 in ``signoff_r4``, and detailed routing took
+26.6 min to 3 violations, all on ``slice_status[102]`` at the east edge of
+``u_slice3``. The routed ECO stage read::
+
+  before repair: worst slack max -81.32 ps, min -16.11 ps
+  after repair:  worst slack max -2.12 ps, min 3.29 ps
+  541 cells new, resized or moved, 1039 nets to route
+
+and routed them again to 1 violation.
+
+The top's sign-off run (60 min) ended::
+
+  SIGNOFF FAIL flc_top (not signed off): 20 passed; failed: crossings, ir, lvs, clocks; open: routing, drc, slack, electrical, levels
+
+LVS and the clock checks failed only because their pending rows had nothing
+left to hold, and the rows were removed: LVS passes for the first time at
+the top, and the clock pin slew of ``signoff_r3`` is gone. Hold passes in
+every mode and corner (+2.2 ps). The other items::
+
+  fail synchroniser/u_reg_bridge.ack_l2: ... stage 1 of 2 (u_reg_bridge.u_sync_ack.stage1) must feed one flip-flop of its own clock and nothing else, and feeds top_scan_lockup_reg_6, u_reg_bridge.u_sync_ack.q
+  fail drop/VSS: 1.8623 % (at most 1.8), 13 mV at output8123 (5.481, 478.98)
+  fail rules/Short/M6: 1 in .../routing/violations.txt: inst:u_slice3 and slice_status[102] at 184.998 141.072 um
+  fail rule/M8.L.1: 178 of 'Minimum feature length of M8 : 40nm' at (221.83, 141.55) in flc_top ...
+  fail setup/func/SS: -0.064088 ns (at least 0), u_agent.entry_state[2][6]$_SDFFCE_PP0P_/QN to _19577_/ENA; 141 of 15874 endpoints miss, by 3.205 ns in all
+  fail slew/func/SS: 43 pins over; worst _17744_/A2 0.4565 ns (at most 0.32)
+  fail flc_slice: build/signoff/flc_slice/report.json says FAIL
+
+- Crossings: the scan stitching ended chain 6's clk_reg share on the first
+  stage of the acknowledge synchronizer, whose output then also drove the
+  chain's lockup latch. The stitching now keeps synchronizer first stages
+  off segment ends (``flow/scripts/top_scan_stitch.tcl``). It was run
+  through global placement in a scratch clone and has not been built to
+  sign-off.
+- IR drop: the worst point is an L2 output buffer in the west strip beside
+  ``u_slice1``, where ``signoff_r4`` also read its worst (1.77%). The top's
+  share is 1.8%.
+- Routing: one M6 short on a slice status pin at the east edge of
+  ``u_slice3``, as in ``signoff_r4`` (bit 104 there). The router's wire
+  enters the slice's obstruction by 0.23 um beside the pin.
+- DRC: all 178 markers stand at x 221.83 um, the west end of the M8 straps
+  over the mirrored east slices, at every M6 supply row. An M8 shape ends
+  3 nm west of each strap. It was not found among the supply shapes of the
+  final database in a scratch session, so the cause is not traced. The
+  H-tree's width markers of ``signoff_r3`` are gone with the triple width.
+- Setup: the worst paths end at the enables of the agent's clock gates,
+  which hang on leaf buffers one stage above the registers that launch the
+  enable logic (0.81 ns of logic). The ECO session read -2.1 ps on the same
+  database, and the difference from sign-off was not traced.
+
+================================  ======================  ======================
+Figure                            signoff_r3              signoff_r5
+================================  ======================  ======================
+Global route overflow             316                     251
+Detailed route                    12 violations, 49 min   3, 26.6 min; 1 after ECO
+LVS                               2 shorts (tap nets)     pass
+DRC                               16 H-tree width         178 M8.L.1 at strap ends
+Setup, func, SS                   -73.1 ps (376)          -64.1 ps (141)
+Hold, all modes, FF               -22.7 ps (155)          +2.2 ps
+Signal slew over 0.32 ns, SS      203 pins                43 pins
+Static IR drop (pads)             2.92%                   1.86%
+Hold cells, share                 4.57%                   7.58%
+Power                             344.3 mW                344.8 mW
+================================  ======================  ======================
+
+3 Own checks
+============
+
+The slice's floorplan and scan check passes. Hold cells take 3.89% of the
+slice's cell area and 7.58% of the top's, SLVT cells 3.94% and 2.19%. The
+scan function proof holds at both levels, the slice's scan shift passes
+(16 chains, 14,235 flops, 954 cycles) and the four-state check passes at
+both levels.
