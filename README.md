@@ -10,31 +10,29 @@ register port, the 544-bit pass-through bus and the clock H-tree.
 
 <img src="runs/top_routed.png" alt="Routed top with eight slices, M5 to M7" height="360">
 
-The routed top with its eight slices (M5 to M7) of `signoff_r3`, drawn by
+The routed top with its eight slices (M5 to M7) of `signoff_r5`, drawn by
 `scripts/layout_picture.py`: the bus and its three stations in the spine
 between the slice columns, the agent beside the two southern slices, and
 the H-tree's runs on M7 over the slices. `runs/slice_routed.png` shows the
 routed slice (M3 to M6) of the same build.
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, the plan review is `doc/design_review.rst` and the test
-plan is `doc/verification.rst`.
+`doc/interface.rst`, the integration notes are in `doc/integration.rst`, the
+plan review is `doc/design_review.rst` and the test plan is
+`doc/verification.rst`.
 
-**The design is not signed off.** `make signoff` has run end to end from a
-clean checkout once (`runs/signoff_r1.rst`, 3 h 46 min). The latest build,
-`signoff_r3` (`runs/signoff_r3.rst`), was made stage by stage with the bus
-and its three stations in the spine, the top's scan share after the slices,
-and both levels' clock trees built to leaf drivers. Its slice passes every
-check but three items (hold -0.4 ps at FF on one chain input and -16.6 ps
-on scan hops in shift, and signal slew 0.336 ns on the scan enable of
-cloned clock gates). Its top passes the RTL and netlist comparisons,
-gate-level runs, structure, crossings and power, and is open on slack
-(setup -73.1 ps at SS), signal slew, one clock pin's slew, IR drop (2.92%
-against 1.8%, now fed at pads), 16 DRC width markers on the H-tree's
-double-width wires, one scan exception that matches no path, and the
-eight H-tree tap nets, whose M6 jogs over the slices leave 12 routing
-shorts and 2 LVS shorts to the supplies. Flat timing of this build did not
-finish within the session.
+**The design is not signed off.** The latest build, `signoff_r5`
+(`runs/signoff_r5.rst`), was made by `make signoff` from an empty build
+folder. Its slice passes 27 of its 28 sign-off items, among them slack
+(setup +2.7 ps, hold +2.8 ps), electrical rules, DRC, LVS and the gate-level
+runs, and misses only the static drop (0.727% against 0.7%, at a rail end
+beside an SRAM halo). Its top passes 20 items, among them LVS, the clock
+checks and hold in every mode, and is open on setup (-64.1 ps at SS, at the
+enables of the agent's clock gates), 43 pins over the slew limit, static
+drop (1.86% against 1.8%), one M6 short at a slice pin, 178 M8 length
+markers at the ends of the M8 straps over the east slices, one scan chain
+that ends on a synchronizer's first stage (fixed in the flow, not yet
+built), and the levels check, which follows the slice.
 
 ## RTL freeze
 
@@ -52,25 +50,25 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained beats per cycle, every slice, both directions | 100% | 100.00% | bench `+test=workload` in both sign-off runs, `runs/signoff_r1.rst` |
-| Slice cells (`logic_cells`) | estimate 26,000; bar 78,000 | 54,647 (2.1 times the estimate, passes `size`) | `runs/signoff_r1.rst` |
-| Top cells before port buffers | estimate 13,000 | 13,348 (`logic_cells`, 13,378 synthesized), `size` passes | `runs/signoff_r1.rst` |
+| Sustained beats per cycle, every slice, both directions | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r5` |
+| Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,069 (2.1 times the estimate, passes `size`) | `signoff_r5` |
+| Top cells (`synth_cells`) | estimate 13,000 | 13,263, `size` passes | `signoff_r5` |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS within -45 ps | 0 (worst +16.1 ps) | `runs/slice_grt_r4.rst`, 2df0664 |
-| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -14.8 ps (hold +5.0 ps) | `runs/signoff_r3.rst` |
-| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.3% routed | `scripts/layout_shares.py`, `runs/signoff_r3.rst` |
-| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +12.1 ps at SS; hold -0.4 ps at FF (1 chain input), -16.6 ps at FF in shift (9 scan hops) | `runs/signoff_r3.rst` |
-| Setup and hold, top, all modes, SS and FF, extracted | 0 | setup -73.1 ps at SS (376 endpoints, metadata port into the agent), hold -16.6 ps at FF (112), -22.7 ps in shift (155) | `runs/signoff_r3.rst` |
-| Setup and hold, flat, both levels extracted | 0 | setup -127.3 ps at SS, hold -152.6 ps at SS and -163.1 ps at FF; all 96 chain hop figures pass (least 99.8 ps) | `runs/signoff_r1.rst`, `scripts/flat_timing.py` |
-| Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 713.7 to 1,006.2 ps over 118,837 clock pins, flat at SS; the H-tree's spine and branches were routed on M2 to M5 (`runs/top_grt_r4.rst`) | `runs/signoff_r1.rst`, `scripts/flat_timing.py` |
-| Skew across the flat block | 100 ps | arrival spread 292.5 ps flat at SS | `runs/signoff_r1.rst`, `scripts/flat_timing.py` |
-| Tap arrival spread at SS | 20 ps | 5.1 ps extracted (485.7 to 490.8 ps) | `runs/signoff_r1.rst`, `scripts/flat_timing.py` |
-| Hold buffers, share of cell area | under 10% | slice 3.37%, top 4.57%, both routed | `scripts/layout_shares.py`, `runs/signoff_r3.rst` |
-| SLVT share of cells | at most 28% | slice 4.19%, top 2.14%, both routed (`signoff_r3`) | `scripts/layout_shares.py` |
-| Static IR drop, slice and top | 0.7% and 1.8% | slice 0.47%; top 2.92% (VSS) fed at 16 um pads on a 40 um grid (2.11% in `signoff_r1`, fed over the whole M9 straps) | `runs/signoff_r3.rst` |
-| DRC and LVS, slice | no class beyond a stock block's | pass (0 violations, 0 opens, 0 shorts) | `runs/signoff_r3.rst` |
-| DRC and LVS, top | no class beyond a stock block's | 16 markers of M6.W.3 and M7.W.3 on the H-tree's double-width wires (rule changed to triple width, not yet built); 12 router shorts and 2 LVS shorts on the tap nets' M6 jogs over the slices | `runs/signoff_r3.rst` |
+| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -2.8 ps (hold +5.0 ps) | `signoff_r5` |
+| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.5% routed | `scripts/layout_shares.py`, `signoff_r5` |
+| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +2.7 ps, hold +2.8 ps | `signoff_r5` |
+| Setup and hold, top, all modes, SS and FF, extracted | 0 | setup -64.1 ps at SS (141 endpoints, agent clock gate enables), hold +2.2 ps | `signoff_r5` |
+| Setup and hold, flat, both levels extracted | 0 | setup -58.4 ps at SS, hold -49.8 ps, on a slice and a top of different builds; all 96 chain hops pass | `runs/flat_mixed_r1.rst` |
+| Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 583.3 to 715.8 ps at SS; routed taps 410 to 428 ps against 317 ps at the tree stage | `runs/flat_mixed_r1.rst` |
+| Skew across the flat block | 100 ps | arrival spread 132.5 ps at SS, 100.4 ps at FF | `runs/flat_mixed_r1.rst` |
+| Tap arrival spread at SS | 20 ps | 17.4 ps routed; 1.5 ps at the tree stage (316.9 to 318.4 ps, `signoff_r5`) | `runs/flat_mixed_r1.rst` |
+| Hold buffers, share of cell area | under 10% | slice 3.89%, top 7.58%, both routed | `scripts/layout_shares.py`, `signoff_r5` |
+| SLVT share of cells | at most 28% | slice 3.94%, top 2.19%, both routed | `scripts/layout_shares.py`, `signoff_r5` |
+| Static IR drop, slice and top | 0.7% and 1.8% | slice 0.727%; top 1.862% (VSS), fed at 16 um pads on a 40 um grid | `signoff_r5` |
+| DRC and LVS, slice | no class beyond a stock block's | pass | `signoff_r5` |
+| DRC and LVS, top | no class beyond a stock block's | LVS passes; DRC 178 M8.L.1 markers at the west ends of the M8 straps over the east slices; 1 router short at a slice pin | `signoff_r5` |
 
 Every open item is listed with its reason in `signoff/pending`. The table of
 runs is `runs/runs.csv`, with a record of each run that decided something.
@@ -107,10 +105,11 @@ scan shift simulations of the slice and of the flat top, the four-state
 check, and flat timing with the tap spread from the sign-off runs' netlists
 and parasitics), and fails if any of them fails. `make signoff
 SIGNOFF_FLAGS=--record` also writes the runs' figures to `runs/signoff.csv`.
-From an empty build in a clean clone of 56586a8 it ran end to end in 3 h
-46 min and exited 2 on the open items (`runs/signoff_r1.rst`). The flow has
-changed since (`runs/signoff_r2.rst`), and `make signoff` has not been run
-end to end on main. `make sim-powerup` runs the workload from twelve
+Each level goes through the routed ECO stage once per global route
+(`slice-done`, `top-done`). From an empty build folder at 16fc770 it built
+both levels and ran both sign-off runs in 4 h 30 min at ten threads
+(`signoff_r5`, `runs/signoff_r5.rst`), with three top flow changes that were
+committed during the run. `make sim-powerup` runs the workload from twelve
 random register start states with the assertions on. The top's sign-off run and the own checks run one after the
 other, since side by side they needed more than the machine's 48 GB.
 `slice-eco-ties` patches a database routed before the tie cells were kept,
@@ -123,31 +122,32 @@ Closed: full-size RTL of both levels (frozen), reference model and vectors,
 two Murphi models, a self-checking bench of twelve sign-off runs (and
 `flush_restart` in `make sim`) that passes at full size, mutants and
 coverage at both levels (in CI), the sign-off configurations with the
-locked limits, constraints by level and mode, both levels built from a
-clean checkout to GDS by one command (`signoff_r1`), the views for the top
-and the hand-off views with a manifest (`make views`), and a routed ECO
-stage (`make slice-eco`, `top-eco`, `runs/slice_eco_r2.rst`). In
-`signoff_r3` the slice passes 24 checks, among them gate-level runs, RTL
-comparison, LVS, DRC, routing, clocks, IR drop (0.47%) and power
-(39.7 mW). The top passes the RTL and netlist comparisons, gate-level runs,
-structure, crossings, bench, coverage, mutants and power. Hold cells take
-3.37% of the slice's cell area and 4.57% of the top's. The bus never
+locked limits, constraints by level and mode, both levels built from an
+empty build folder to GDS by one command with the routed ECO stage
+(`signoff_r5`), the views for the top and the hand-off views with a
+manifest (`make views`). In `signoff_r5` the slice passes every sign-off
+item but its static drop, and the top passes LVS, the clock checks, hold in
+every mode, the RTL and netlist comparisons, gate-level runs, structure,
+bench, coverage, mutants, exceptions and power. The own checks of that
+build pass: the slice's floorplan and scan check, hold-cell shares (3.89%
+and 7.58%), SLVT shares, the scan function proof at both levels, the
+slice's scan shift and the four-state check at both levels. The bus never
 crosses a slice, and M7 over the slices carries only the H-tree.
 
-Open, with the reason in `signoff/pending`: the slice's hold misses (0.4 ps
-on one chain input, 16.6 ps on scan hops in shift) and one scan-enable net
-of cloned clock gates at 0.336 ns slew; the top's slack (setup -73.1 ps at
-SS on the metadata port into the agent), signal slews, IR drop at pad feeds
-(2.92%), and the eight H-tree tap nets, whose M6 jogs over the slices leave
-12 routing shorts and 2 LVS shorts (cause not yet found,
-`runs/top_grt_r8.rst`). The top's global route still needs
-`-allow_congestion` for those nets. The routed ECO stage is not yet part of
-`make signoff`, and `make signoff` has not run end to end on main since
-`signoff_r1`. The flat scan shift simulation and the four-state check were
-not run on `signoff_r3`.
+Open, with the figure and cause in `signoff/pending`: the slice's static
+drop (0.727%); the top's scan chain end on a synchronizer (fixed in
+`flow/scripts/top_scan_stitch.tcl`, not yet built), static drop (1.86%), one
+M6 short at a slice status pin, 178 M8.L.1 markers at the M8 strap ends over
+the east slices, setup (-64.1 ps at agent clock gate enables), 43 pins over
+the slew limit and the levels check; global route with
+`-allow_congestion` (251 overflowing edges); and the flat insertion delay,
+skew and timing, last measured on a slice and a top of different builds
+(`runs/flat_mixed_r1.rst`). The routed H-tree taps arrive about 30% later
+than the tree stage estimates, which the insertion budget does not yet
+allow for (specification, section 12.3).
 
 `runs/signoff.csv` is written by sign-off runs with `--record` and holds
-the figures of `signoff_r3`.
+the figures of `signoff_r5`.
 
 The sign-off command is used as installed; no item is open for a fault of
 the command itself. The global router's treatment of the top routing layer
