@@ -30,8 +30,8 @@ Partitions           8 x ``flc_slice``, 176.904 um square, slices 0 to 3 in R0
 SRAMs                48, six in each slice
 Signal routing       M1 to M7, where M7 over the slices carries the H-tree alone
 Supply               M8 and M9 mesh, supply pins on M9 (section 4)
-Power                363.8 mW at TT on the workload run, 334.7 mW of it in the
-                     eight slices (``signoff_r1``)
+Power                344.8 mW at TT on the workload run, 317.2 mW of it in the
+                     eight slices at 39.66 mW each (``signoff_r5``)
 ===================  ===========================================================
 
 The block uses M1 to M9 over its whole outline, so chip wiring passes around
@@ -177,18 +177,18 @@ workload run.
 =====  =====  ==========================================  ==============
 Level  Share  Measured                                    Run
 =====  =====  ==========================================  ==============
-Slice  0.7%   0.47%                                       ``signoff_r3``
-Top    1.8%   1.77% on VSS, 1.37% on VDD, fed at pads     ``signoff_r4``
-Block  2.5%   2.24% (slice 0.47%, top 1.77%), two builds  as above
+Slice  0.7%   0.727% on VSS                               ``signoff_r5``
+Top    1.8%   1.862% on VSS, fed at pads                  ``signoff_r5``
+Block  2.5%   2.59% (slice 0.727%, top 1.862%)            ``signoff_r5``
 =====  =====  ==========================================  ==============
 
 The shares assume that the chip's grid above M9 feeds each net at 16 um
 pads on a 40 um grid, VDD and VSS half a pitch apart (the specification,
 section 11), and the top's sign-off runs since ``signoff_r3`` feed each net
 at such points. The drop in the chip's grid above those points is the
-chip's and is not part of the 2.5%. The top's figure of ``signoff_r4`` was
-read with the slice power of an earlier ECO of the same slice route, and the
-two levels' figures come from different builds.
+chip's and is not part of the 2.5%. Both levels miss their shares in
+``signoff_r5``: the slice at a rail end beside an SRAM halo, the top in the
+west strip under the L2 output buffers of ``u_slice1``.
 
 5 Resets
 ========
@@ -303,13 +303,11 @@ built, are written the same way by ``make slice-views``.
 The items below were not checked, or were checked only in part.
 
 * The block is not signed off, and ``signoff/pending`` lists each open item
-  with its figure. The slice of ``signoff_r4`` passed every check once its
-  stale pending rows were removed, but the run without them was lost with
-  its machine. The top of ``signoff_r4`` was read only on IR drop (passes)
-  and routing (two violations); it is open on slack, routing, DRC, LVS,
-  clocks, electrical rules and the levels check, with its last full
-  sign-off run in ``signoff_r3``. Insertion delay, skew and flat timing
-  miss their targets (``flat_mixed_r1``).
+  with its figure. In ``signoff_r5`` the slice passes every sign-off item
+  but its static drop. The top passes LVS, the clock checks and hold, and
+  is open on setup, slew, static drop, one routing short, M8 length markers
+  at strap ends, one scan crossing and the levels check. Insertion delay,
+  skew and flat timing miss their targets (``flat_mixed_r1``).
 * The kit has no antenna rules, so the antenna check has nothing to judge,
   and the LEF view carries no antenna figures for the chip's own check.
 * The 48 SRAMs are the kit's ``fakeram7_64x256`` and ``fakeram_256x64``,
