@@ -126,20 +126,16 @@ Figure                                             SS                   FF      
 =================================================  ===================  =================  ========================
 Slice registers after the slice's pin, mean        218.8 ps             135.1 ps           ``signoff_r5``, slice views
 Taps after the block's pin, tree stage             316.9 to 318.4 ps    not recorded       ``signoff_r5``, top
-Taps after the block's pin, routed                 410 to 428 ps        not recorded       ``flat_mixed_r1``
-Any register or SRAM after the block's pin         583.3 to 715.8 ps    not recorded       ``flat_mixed_r1``
-Arrival spread over the block                      132.5 ps             100.4 ps           ``flat_mixed_r1``
+Taps after the block's pin, routed                 347.3 to 359.0 ps    not recorded       ``signoff_r5``, flat
+Any register or SRAM after the block's pin         515.0 to 661.3 ps    not recorded       ``signoff_r5``, flat
+Arrival spread over the block                      146.3 ps             not recorded       ``signoff_r5``, flat
 =================================================  ===================  =================  ========================
 
 The H-tree runs on M6 and M7 since ``signoff_r3``. Routed, its taps arrive
-about 100 ps later than the tree stage predicts (the specification, section
-12.3), so the top's register subtrees, balanced at the tree stage to the
-taps plus the slice's mean, and the slices' registers both move with it, but
-the latest pins then miss the 595 ps limit and the spread misses 100 ps.
-``flat_mixed_r1`` links the slice of one build with the top of an earlier
-one, so its figures show the tree's behaviour and are not the block's. None
-of the figures above is therefore one to which the chip's tree can be
-balanced; the release run's flat timing gives those.
+about 10% later than the tree stage predicts, and the top's own registers
+come in latest, up to 661.3 ps (the specification, section 12.3), so the
+block misses its insertion and skew limits. None of the figures above is
+therefore one to which the chip's tree can be balanced.
 
 3.2 Scan shift
 --------------
@@ -307,7 +303,7 @@ The items below were not checked, or were checked only in part.
   but its static drop. The top passes LVS, the clock checks and hold, and
   is open on setup, slew, static drop, one routing short, M8 length markers
   at strap ends, one scan crossing and the levels check. Insertion delay,
-  skew and flat timing miss their targets (``flat_mixed_r1``).
+  skew and flat timing miss their targets (``signoff_r5``, flat).
 * The kit has no antenna rules, so the antenna check has nothing to judge,
   and the LEF view carries no antenna figures for the chip's own check.
 * The 48 SRAMs are the kit's ``fakeram7_64x256`` and ``fakeram_256x64``,

@@ -725,17 +725,19 @@ SLVT bring the latest pin to 203.3 ps (a trial of the tree alone), but the
 plan keeps the clock in LVT.
 
 Routed and extracted, the taps come in later than the tree stage gives.
-Flat timing on the routed top of ``signoff_r3`` (``flat_mixed_r1``, linked
-with a slice of a later build) read the taps at 410 to 428 ps at SS, where
-the tree stage of the same top gave 316.8 to 318.3 ps: the clock wire
-estimate of the tree stage is about 30% optimistic on the H-tree's runs.
-With the slice's 225 ps share on top, the latest pins then arrive at up to
-715.8 ps against 595 ps. The budget above therefore does not hold once
-routed. The two ways to close it are a tree stage that estimates the
-H-tree's runs with their extracted resistance, so that its buffers are
-sized to the routed figure, and a shorter pin-to-tap path (a root at the
-centre of the outline fed from a clock pin there, which the pin plan does
-not have). Neither has been built.
+Flat timing of ``signoff_r5`` reads the taps at 347.3 to 359.0 ps at SS,
+where its tree stage gave 316.9 to 318.4 ps, so the clock wire estimate of
+the tree stage is about 10% optimistic on the H-tree's triple-width runs
+(the double-width tree of ``signoff_r3`` came in at 410 to 428 ps,
+``flat_mixed_r1``). The tap spread stays within its limit (11.8 ps). The
+slices' registers then arrive at 515 ps and later, and the latest pins are
+the top's own registers, up to 661.3 ps (``u_agent.entry_fields``), against
+the limit of 595 ps. The budget above therefore does not hold once routed.
+The band roots are balanced at the tree stage to the estimated taps plus
+the slice's mean, so the routed tree needs a tree stage that estimates the
+H-tree's runs with their extracted resistance, and a look at why the top's
+register subtrees come in later than their tree-stage figures. Neither has
+been built.
 
 12.4 Chain hop
 --------------

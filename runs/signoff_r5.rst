@@ -156,3 +156,29 @@ slice's cell area and 7.58% of the top's, SLVT cells 3.94% and 2.19%. The
 scan function proof holds at both levels, the slice's scan shift passes
 (16 chains, 14,235 flops, 954 cycles) and the four-state check passes at
 both levels.
+
+The flat scan shift simulation of the top passes (16 chains, 118,667 flops,
+7,484 cycles, 58 min of simulation).
+
+4 Flat timing
+=============
+
+``scripts/flat_timing.py`` was run on the two sign-off runs' netlists and
+parasitics (8 threads, in its own work folder beside the copy that
+``make signoff`` started, which was stopped to leave the cores to it). Its
+func session at SS took 8 min::
+
+  flat_timing: func slow setup_wns -64.1
+  flat_timing: func slow hold_wns -28.9
+  flat_timing: func slow insertion_max 661.3 u_agent.entry_fields[0][163]$_DFFE_PP_/CLK
+  flat_timing: func slow insertion_min 515.0 u_slice6/u_meta/u_pipe/p2_rdata0[56]$_DFFE_PP_/CLK
+  flat_timing: func slow arrival_spread 146.3
+  flat_timing: func slow tap_spread 11.8
+
+The taps arrive at 347.3 to 359.0 ps, against 316.9 to 318.4 ps at the tree
+stage and 410 to 428 ps for the double-width tree of ``signoff_r3``
+(``flat_mixed_r1``). The latest clock pins are the top's own registers, so
+the insertion and skew misses come from the top's register subtrees as much
+as from the taps. The func session at FF and the shift sessions had not
+finished when the session's results were written down; ``make signoff``
+runs them all.
