@@ -179,6 +179,8 @@ The taps arrive at 347.3 to 359.0 ps, against 316.9 to 318.4 ps at the tree
 stage and 410 to 428 ps for the double-width tree of ``signoff_r3``
 (``flat_mixed_r1``). The latest clock pins are the top's own registers, so
 the insertion and skew misses come from the top's register subtrees as much
-as from the taps. The func session at FF and the shift sessions had not
-finished when the session's results were written down; ``make signoff``
-runs them all.
+as from the taps. The func session at FF (7 min) read setup +158.6 ps, hold -30.1 ps
+(TNS -5,125.4 ps), insertion 350.3 to 453.9 ps, an arrival spread of
+103.7 ps and a tap spread of 11.3 ps. The chain hops of both sessions pass,
+the least by 116.6 ps. The shift sessions had not finished when the
+session's results were written down. ``make signoff`` runs them all.

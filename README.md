@@ -60,9 +60,9 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 | Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.5% routed | `scripts/layout_shares.py`, `signoff_r5` |
 | Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +2.7 ps, hold +2.8 ps | `signoff_r5` |
 | Setup and hold, top, all modes, SS and FF, extracted | 0 | setup -64.1 ps at SS (141 endpoints, agent clock gate enables), hold +2.2 ps | `signoff_r5` |
-| Setup and hold, flat, both levels extracted | 0 | func at SS: setup -64.1 ps, hold -28.9 ps | `signoff_r5`, `scripts/flat_timing.py` |
+| Setup and hold, flat, both levels extracted | 0 | func: setup -64.1 ps at SS (met at FF), hold -28.9 ps at SS and -30.1 ps at FF; chain hops pass | `signoff_r5`, `scripts/flat_timing.py` |
 | Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 515.0 to 661.3 ps at SS, latest at the agent's registers; routed taps 347.3 to 359.0 ps against 316.9 to 318.4 ps at the tree stage | `signoff_r5`, `scripts/flat_timing.py` |
-| Skew across the flat block | 100 ps | arrival spread 146.3 ps at SS | `signoff_r5`, `scripts/flat_timing.py` |
+| Skew across the flat block | 100 ps | arrival spread 146.3 ps at SS, 103.7 ps at FF | `signoff_r5`, `scripts/flat_timing.py` |
 | Tap arrival spread at SS | 20 ps | 11.8 ps routed (1.5 ps at the tree stage) | `signoff_r5`, `scripts/flat_timing.py` |
 | Hold buffers, share of cell area | under 10% | slice 3.89%, top 7.58%, both routed | `scripts/layout_shares.py`, `signoff_r5` |
 | SLVT share of cells | at most 28% | slice 3.94%, top 2.19%, both routed | `scripts/layout_shares.py`, `signoff_r5` |
@@ -142,10 +142,10 @@ the east slices, setup (-64.1 ps at agent clock gate enables), 43 pins over
 the slew limit and the levels check; global route with
 `-allow_congestion` (251 overflowing edges); and the flat insertion delay
 (up to 661.3 ps against 595 ps, latest at the top's own registers), skew
-(146.3 ps) and flat timing (setup -64.1 ps, hold -28.9 ps at SS). The
+(146.3 ps) and flat timing (setup -64.1 ps at SS, hold -30.1 ps at FF). The
 routed H-tree taps arrive about 10% later than the tree stage estimates,
 which the insertion budget does not yet allow for (specification, section
-12.3). The flat run covered the func mode at SS within the session; its
+12.3). The flat run covered the func mode at SS and FF within the session; its
 other sessions are listed in `runs/signoff_r5.rst`.
 
 `runs/signoff.csv` is written by sign-off runs with `--record` and holds
