@@ -699,8 +699,10 @@ block is set by the slice's own spread (61.7 ps) and by how closely the top's
 registers follow the slices' mean, which their subtrees are balanced to.
 
 The H-tree's stages at SS are listed below, from ``top_grt_r8``. Each
-buffer drives one double-width run on M6 or M7 (5.9 and 6.3 ohm/um, 0.18
-and 0.15 fF/um). The eight paths have the same cells and the same run
+buffer drives one run on M6 or M7, estimated there at double width (5.9
+and 6.3 ohm/um, 0.18 and 0.15 fF/um; the tree stage now takes the
+single-width figures, which sign-off's extraction gives the triple-width
+wire, see below). The eight paths have the same cells and the same run
 lengths by construction, so the taps differ only by their loads, by 1.5 ps.
 
 =======================  ==========  ===============  ==========  =========
@@ -751,10 +753,19 @@ slices' registers then arrive at 515 ps and later, and the latest pins are
 the top's own registers, up to 661.3 ps (``u_agent.entry_fields``), against
 the limit of 595 ps. The budget above therefore does not hold once routed.
 The band roots are balanced at the tree stage to the estimated taps plus
-the slice's mean, so the routed tree needs a tree stage that estimates the
-H-tree's runs with their extracted resistance, and a look at why the top's
-register subtrees come in later than their tree-stage figures. Neither has
-been built.
+the slice's mean. The kit's extraction rules hold one width per layer, so
+sign-off extracts the H-tree's triple-width runs at the single-width
+resistance (12.5 ohm/um on M7), twice the figure the tree stage used, and
+routed, the top's registers stood 53 ps after the slices' mean in the
+south band (``top_clock_rc_r1``). The tree stage now estimates the clock
+wires with the M6 and M7 layer figures, feeds each band from its tap
+buffer's input instead of its output, and takes a band's last pad out
+where the band stands nearer its target without it. Judged at global route
+on ``signoff_r6``'s placement, the bands come 24 to 36 ps nearer the taps
+and the latest top register moves from 681.6 to 649.3 ps; carried over
+to a routed tree, that is about 620 ps, still over the limit, and the south
+band's own spread of 65 ps is the next cause. No routed build has this
+change yet.
 
 12.4 Chain hop
 --------------

@@ -6,13 +6,17 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- clock wires
-# H-tree nets run at triple width on M6 (horizontal) and M7 (vertical). The
-# estimate below is the double-width figure (half the single-width
-# resistance); the wider wire has less resistance and a little more
-# capacitance. Leaf nets of the register subtree share the estimate, which
-# flatters them slightly.
-set_wire_rc -clock -h_resistance 5.93e-03 -h_capacitance 1.76e-01 \
-                   -v_resistance 6.27e-03 -v_capacitance 1.47e-01
+# H-tree nets run at triple width on M6 (horizontal) and M7 (vertical), but
+# sign-off's extraction gives the wide wire the single-width resistance:
+# the 124.5 um M7 run of htree_spine_0_out came out at 1,559 ohm (12.5
+# ohm/um) in the SS SPEF of signoff_r6, and the routed taps arrived 33 ps
+# and the top's registers 75 ps later than this stage estimated with half
+# that resistance (runs/top_clock_rc_r1.rst). The estimate therefore takes
+# the layers' own figures. Leaf nets of the register subtrees share it and
+# route lower, on more resistive layers, so they still come out somewhat
+# later than estimated.
+set_wire_rc -clock -h_resistance 1.18619e-02 -h_capacitance 1.76146e-01 \
+                   -v_resistance 1.25311e-02 -v_capacitance 1.47030e-01
 
 # ---------------------------------------------------------------- settings
 set tree_cell     BUFx16f_ASAP7_75t_L
@@ -211,6 +215,7 @@ set centre_net $net
 # where one tap buffer each drives its slice's clock pin over M7. No buffer
 # stands over a slice.
 set taps {}
+set tap_inputs {}
 foreach column {west east} line_x [list $west_x $east_x] first {0 4} {
   set column_net [clock_buffer htree_${column} $tree_cell $spine_x [expr {$middle_y + ($column eq "west" ? 0.27 : -0.27)}] $centre_net]
   lappend tree_nets $column_net
@@ -224,6 +229,7 @@ foreach column {west east} line_x [list $west_x $east_x] first {0 4} {
       [[lindex $slices $index] findITerm clk_l2] connect $tap_net
       lappend tree_nets $tap_net
       lappend taps $index $tap_net
+      lappend tap_inputs $index $half_net
     }
   }
 }
@@ -327,11 +333,16 @@ utl::info FLW 961 "htree: [llength $ungated] ungated top registers on $index dri
 # A band root fed from the centre over the spine reached the slices' mean
 # arrival at SS but was 39 ps early at FF, since the taps' long M6 and M7
 # wires do not speed up with the cells while the subtree's buffers do. Each
-# root is therefore fed from a tap net: a feed buffer beside the tap buffer
+# root is therefore fed beside a tap: a feed buffer beside the tap buffer
 # in the split channel drives M6 to the spine, where a corner buffer drives
 # M7 to the root. The root then starts from the taps' arrival with the
 # same mix of wire and cell delay, and the rest of the slices' latency is
-# made of cells on both sides. Each band is balanced in top_post_cts.tcl.
+# made of cells on both sides. The feed buffer takes the tap buffer's input
+# (the half net), not its output: fed from the tap's output, the routed
+# bands of signoff_r6 reached their registers about 48 ps after the slices'
+# mean with no delay pad at all, since the feed, corner and root stages
+# come on top of the tap stage (runs/top_clock_rc_r1.rst). Each band is
+# balanced in top_post_cts.tcl.
 set band_sinks [dict create north {} middle {} south {}]
 foreach iterm $leaf_inputs {
   set y [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 1]]
@@ -350,7 +361,7 @@ set band_feeds [list \
   north  0 $west_x $north_y  0.81 \
   middle 5 $east_x $north_y -0.81 \
   south  3 $west_x $south_y -0.81]
-set tap_of [dict create {*}$taps]
+set tap_input_of [dict create {*}$tap_inputs]
 
 set root_x [expr {$spine_x + 3.0}]
 set subtree_roots {}
@@ -366,7 +377,7 @@ foreach {band tap line_x split_y side} $band_feeds {
   set root_y [expr {$total / [llength $sinks]}]
 
   set feed_y [expr {$split_y + $side}]
-  set net [clock_buffer htree_feed_$band $tree_cell $line_x $feed_y [dict get $tap_of $tap]]
+  set net [clock_buffer htree_feed_$band $tree_cell $line_x $feed_y [dict get $tap_input_of $tap]]
   lappend tree_nets $net
   set net [clock_buffer htree_top_${band}_0 $tree_cell $root_x $feed_y $net]
   lappend tree_nets $net

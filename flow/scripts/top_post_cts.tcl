@@ -68,12 +68,14 @@ foreach {band root} $::htree_subtree_roots {
   while { $mean < $target - $pad_step / 3.0 && $pads < 24 } {
     set name ${root}_pad_$pads
     set root_net [[[$block findInst $root] findITerm A] getNet]
+    set mean_before $mean
     insert_buffer -buffer_cell $pad_cell -net [$root_net getName] \
       -load_pins $root/A -location [list $pad_x [expr {$pad_y - 0.27 - 0.27 * $pads}]] \
       -buffer_name $name -net_name $name
     detailed_placement
     estimate_parasitics -placement
     set mean [band_mean $pins]
+    incr pads
     if { $mean > $target - $pad_step / 2.0 } {
       set pad [[[[$block findInst $root] findITerm A] getNet] getFirstOutput]
       set pad [$pad getInst]
@@ -86,14 +88,30 @@ foreach {band root} $::htree_subtree_roots {
           set best [list $error $size]
         }
       }
-      $pad swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      # The smallest pad adds 25 to 38 ps here, so a band a few ps early
+      # can come out nearer the target with no last pad at all: the south
+      # band read 618.9 ps after its only pad against a target of 603.8 ps,
+      # and 595.8 ps without it (runs/top_clock_rc_r1.rst). The pad then
+      # goes again.
+      if { abs($mean_before - $target) < [lindex $best 0] } {
+        set pad_input [[$pad findITerm A] getNet]
+        set pad_output [[$pad findITerm Y] getNet]
+        set root_pin [[$block findInst $root] findITerm A]
+        $root_pin disconnect
+        $root_pin connect $pad_input
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_output
+        incr pads -1
+      } else {
+        $pad swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      }
       estimate_parasitics -placement
       set mean [band_mean $pins]
+      break
     }
-    incr pads
-    utl::info FLW 955 [format "htree: %s band mean %.1f ps after %d pads, target %.1f ps" \
-                         $band $mean $pads $target]
   }
+  utl::info FLW 955 [format "htree: %s band mean %.1f ps after %d pads, target %.1f ps" \
+                       $band $mean $pads $target]
 }
 
 foreach {band root} $::htree_subtree_roots {
