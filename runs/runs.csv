@@ -86,3 +86,4 @@ top_eco_rounds_r1,flc_top,eco,-37.99,-471,-0.8,,1,,"further routed ECO rounds on
 signoff_r6,flc_slice,signoff,2.6,0,2.3,0,0,10698,"make signoff from an empty build in a clean clone at 0d56f50: SRAMs placed beside rail feeds; SIGNOFF PASS flc_slice (27 passed) on its second run once the stale ir row was removed; static drop 0.280% (runs/signoff_r6.rst)"
 signoff_r6,flc_top,signoff,-24.7,-645,-1.7,200,0,4722.3,"same run with the strip feed, two routed ECO rounds with margins and the M8 strap overhang pulled in before the top's stages: detailed route 0 violations; 21 pass, crossings, ir (1.47%), drc, electrical and levels pass under stale rows; open: setup -24.7 ps, hold -1.7 ps at FF, 1 M6 spacing at an H-tree wire (runs/signoff_r6.rst)"
 top_clock_rc_r1,flc_top,grt,-44.41,,,328,,,"scratch tree stage and global route on signoff_r6's placement with the clock wires estimated at the M6/M7 layer figures, band feeds from the tap buffers' inputs and the last pad taken out where it overshoots: bands 24 to 36 ps nearer the taps at global route, latest top register 681.6 -> 649.3 ps; overflow 200 -> 328 (runs/top_clock_rc_r1.rst)"
+top_clock_rc_r1,flc_top,grt,-14.13,,,198,,,"same scratch tree stage with the tree-stage repair at a 40 ps setup margin: global route -44.41 -> -14.13 ps, tree-stage hold -15.07 ps left to the routed ECO (runs/top_clock_rc_r1.rst)"

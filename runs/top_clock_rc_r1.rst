@@ -131,3 +131,29 @@ launch reference through tap 6), -16.43 ps. The misses follow from the top
 registers standing later than the slices' mean, which section 3 reduces,
 and from the derate on the unshared H-tree between the reference pin and
 the capture pin.
+
+5 Setup margin of the tree stage's repair
+=========================================
+
+The tree stage read the top's setup at +0.11 ps and the same database at
+global route read -44.41 ps (one-corner session with global-route
+parasitics; -1.98 and -62.98 ps in ``signoff_r6``), and the routed ECO
+rounds repair by sizing and pin swaps only. The tree stage's repair, which
+may still buffer, ran at ``SETUP_SLACK_MARGIN`` 0. A third scratch tree
+stage and global route, with the changes of section 2 and a margin of
+40 ps, on the same placement and thread count:
+
+===============================  =================  =================
+                                 margin 0           margin 40 ps
+===============================  =================  =================
+tree stage setup / hold          +0.11 / -3.73 ps   +5.48 / -15.07 ps
+hold buffers at the tree stage   367                385
+global route, worst setup (SS)   -44.41 ps          -14.13 ps
+overflowing edges                328                198
+band means, global route         631, 628, 624 ps   631, 628, 624 ps
+===============================  =================  =================
+
+The top's configuration now repairs to 40 ps at the tree stage. The hold
+misses left at the tree stage (RSZ-0064, worst ``u_reset.l2_pin_rst_n``
+SE) are repaired by the routed ECO rounds at their 6 ps margin, as in
+``signoff_r6``; this has not been run on a routed build.

@@ -119,6 +119,11 @@ export POST_DETAIL_ROUTE_TCL = flow/flc_top/post_detail_route.tcl
 export PRE_FINAL_REPORT_TCL = flow/scripts/top_layer_rc.tcl
 
 # ---------------------------------------------------------------- repair
-export SETUP_SLACK_MARGIN = 0
+# The tree stage's setup read 40 to 60 ps better than the same database at
+# global route (+0.11 against -44.41 ps in top_clock_rc_r1), and the routed
+# ECO rounds repair by sizing only, so the tree stage's repair, which may
+# still buffer, works to a 40 ps margin: -14.13 ps at global route
+# (runs/top_clock_rc_r1.rst).
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN  = 15
 export SCAN_HOLD_MARGIN   = 5
