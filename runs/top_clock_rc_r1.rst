@@ -132,6 +132,18 @@ registers standing later than the slices' mean, which section 3 reduces,
 and from the derate on the unshared H-tree between the reference pin and
 the capture pin.
 
+The taps' last run was read in the same sessions from the tap buffer's
+output to the slice's clock pin on ``signoff_r6``: 24.4 to 25.3 ps with
+placement parasitics at the layer figures, 11.3 to 11.7 ps at global
+route and 9.2 to 9.7 ps routed. The run lies over the slice, where the
+top's extraction sees no slice metal beside it, so the layer capacitance
+over-reads it; the balance target, which counts from the slice pins, is
+then about 15 ps late. Routed, the four east taps' buffers drove 10.5 to
+11.2 ps before the west ones (335.9 to 336.5 ps against 346.3 to
+347.1 ps), where global route and the placement estimate put them within
+1.7 ps; the tap spread of ``signoff_r6`` (11.6 ps) comes from there.
+Neither is changed here.
+
 5 Setup margin of the tree stage's repair
 =========================================
 
