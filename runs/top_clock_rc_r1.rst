@@ -169,3 +169,18 @@ The top's configuration now repairs to 40 ps at the tree stage. The hold
 misses left at the tree stage (RSZ-0064, worst ``u_reset.l2_pin_rst_n``
 SE) are repaired by the routed ECO rounds at their 6 ps margin, as in
 ``signoff_r6``; this has not been run on a routed build.
+
+6 The slices' share of the insertion limit
+==========================================
+
+An STA session on ``signoff_r6``'s routed slice alone (``6_final.odb``,
+the flow's SDC, the sign-off run's ``parasitics/SS.spef``) read its
+14,257 register clock pins at 187.2 to 262.4 ps after the clock port,
+mean 232.9 ps, latest ``u_decompress.u_unpacker/held[398]``. The view,
+written without the port's driving cell, gives a mean of 221.4 ps, so the
+latest pin stands about 251 ps after the slice's clock pin against the
+225 ps share of the specification's budget (section 12.3). With the taps
+at 345.3 to 357.0 ps, the slices' own latest pins reach about 605 ps, over
+the 595 ps limit whatever the top's bands do; 30 of the pins lie at 260 ps
+or later and 516 at 250 ps or later. The insertion limit needs the
+slice's latest leaves earlier as well as the top's bands.
