@@ -182,5 +182,5 @@ latest pin stands about 251 ps after the slice's clock pin against the
 225 ps share of the specification's budget (section 12.3). With the taps
 at 345.3 to 357.0 ps, the slices' own latest pins reach about 605 ps, over
 the 595 ps limit whatever the top's bands do; 30 of the pins lie at 260 ps
-or later and 516 at 250 ps or later. The insertion limit needs the
+or later after the port and 516 at 250 ps or later. The insertion limit needs the
 slice's latest leaves earlier as well as the top's bands.
