@@ -87,3 +87,6 @@ signoff_r6,flc_slice,signoff,2.6,0,2.3,0,0,10698,"make signoff from an empty bui
 signoff_r6,flc_top,signoff,-24.7,-645,-1.7,200,0,4722.3,"same run with the strip feed, two routed ECO rounds with margins and the M8 strap overhang pulled in before the top's stages: detailed route 0 violations; 21 pass, crossings, ir (1.47%), drc, electrical and levels pass under stale rows; open: setup -24.7 ps, hold -1.7 ps at FF, 1 M6 spacing at an H-tree wire (runs/signoff_r6.rst)"
 top_clock_rc_r1,flc_top,grt,-44.41,,,328,,,"scratch tree stage and global route on signoff_r6's placement with the clock wires estimated at the M6/M7 layer figures, band feeds from the tap buffers' inputs and the last pad taken out where it overshoots: bands 24 to 36 ps nearer the taps at global route, latest top register 681.6 -> 649.3 ps; overflow 200 -> 328 (runs/top_clock_rc_r1.rst)"
 top_clock_rc_r1,flc_top,grt,-14.13,,,198,,,"same scratch tree stage with the tree-stage repair at a 40 ps setup margin: global route -44.41 -> -14.13 ps, tree-stage hold -15.07 ps left to the routed ECO (runs/top_clock_rc_r1.rst)"
+signoff_r7,flc_slice,signoff,2.6,0,2.3,0,0,10698,"make signoff from an empty build in a clean clone at dd7b92e with nothing pulled in (release run): SIGNOFF PASS flc_slice (27 passed), figures equal to signoff_r6 (runs/signoff_r7.rst)"
+signoff_r7,flc_top,signoff,-25.11,-486,0.07,378,0,4725.7,"same run: 25 pass; routing passes (row removed), hold +0.07 ps; open: setup -25.1 ps on 47 endpoints at agent clock gate enables, slew at FF on 4 pins of one agent net (0.3229 ns); flat func setup -19.5 ps, hold -18.9 ps at FF, insertion 651.9 ps, spread 122.0 ps; regressed on slew and flat hold against signoff_r6, so not released (runs/signoff_r7.rst)"
+top_eco_rounds_r2,flc_top,eco,-31.54,-496,0.07,,0,,"third routed ECO round on a copy of signoff_r7's top in scratch: 29 slew misses at 30% margin, 3 buffers; sign-off --only electrical,slack read the same 4 FF slew pins (0.3229 ns) and setup -31.5 ps on 42 endpoints; the flow keeps two rounds (runs/signoff_r7.rst)"

@@ -110,10 +110,11 @@ come to about 90 ps against 100 ps. The south band's own spread (65 ps at
 global route) and its depth are the next cause to work on.
 
 The overflow rose from 200 to 328 edges, 123 more on M5 in the spine, with
-no change to the spine's content. The scratch stages ran at three threads
-where the flow's builds run at twelve, and results repeat only at a fixed
-thread count, so the rise is not yet attributed to the change; not
-traced.
+no change to the spine's content. The release-candidate run
+``signoff_r7``, with the flow of ``signoff_r6`` unchanged, read 378 edges
+(M5 243) at the same stage, so the count varies from run to run by more
+than this change moved it; the scratch stages also ran at three threads
+where the builds run at twelve.
 
 4 Flat hold misses
 ==================

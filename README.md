@@ -10,7 +10,7 @@ register port, the 544-bit pass-through bus and the clock H-tree.
 
 <img src="runs/top_routed.png" alt="Routed top with eight slices, M5 to M7" height="360">
 
-The routed top with its eight slices (M5 to M7) of `signoff_r6`, drawn by
+The routed top with its eight slices (M5 to M7) of `signoff_r7`, drawn by
 `scripts/layout_picture.py`: the bus and its three stations in the spine
 between the slice columns, the agent beside the two southern slices, and
 the H-tree's runs on M7 over the slices. `runs/slice_routed.png` shows the
@@ -21,21 +21,20 @@ The specification is `doc/specification.rst`, the ports and registers are in
 plan review is `doc/design_review.rst` and the test plan is
 `doc/verification.rst`.
 
-**The design is not signed off.** The latest build, `signoff_r6`
-(`runs/signoff_r6.rst`), was made by `make signoff` from an empty build
-folder in a clean clone at 0d56f50, with three top-only flow fixes pulled
-in before the top's stages that read them (so it is not a release run). Its
-slice is signed off: `SIGNOFF PASS flc_slice: 27 passed` (setup +2.6 ps,
-hold +2.3 ps, static drop 0.280%). Its top passes 21 items, among them LVS, DRC, the static drop
-(1.47% against 1.8%), slew, the scan crossings and the gate-level runs, and
-is open on setup (-24.7 ps at SS on 51 endpoints, at agent clock gate
-enables) and hold (-1.7 ps at FF on one endpoint), one M6 spacing marker
-beside an H-tree wire in the routing check. DRC and the levels check
-pass at the top for the first time (the M8 length markers are gone); the
-command's verdict on the top was FAIL only through pending rows that no
-longer fail, since removed. Flat across
-both levels, insertion delay (up to 655.7 ps against 595 ps), skew (125.7 ps
-at SS against 100 ps) and flat setup and hold miss their targets.
+**The design is not signed off, and release 1.0 has not been made.** The
+latest build, `signoff_r7` (`runs/signoff_r7.rst`), was made by `make
+signoff` from an empty build folder in a clean clone at dd7b92e with
+nothing pulled in, as the release run. Its slice is signed off: `SIGNOFF
+PASS flc_slice: 27 passed` (setup +2.6 ps, hold +2.3 ps, static drop
+0.296%). Its top passes 25 items, among them LVS, DRC, routing, hold, the
+static drop (1.47% against 1.8%), the scan crossings and the gate-level
+runs, and is open on setup (-25.1 ps at SS on 47 endpoints, at agent clock
+gate enables) and on slew at FF (4 pins of one agent net at 0.3229 ns
+against 0.32 ns). Flat across both levels, insertion delay (up to 651.9 ps
+against 595 ps), skew (122.0 ps at SS against 100 ps) and flat setup and
+hold miss their targets. Against the figures of `signoff_r6` the run
+regressed on slew and on flat hold at FF, so it is not released; see the
+section Release below.
 
 ## RTL freeze
 
@@ -55,23 +54,24 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained beats per cycle, every slice, both directions | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r6` |
-| Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,069 (2.1 times the estimate, passes `size`) | `signoff_r6` |
-| Top cells (`synth_cells`) | estimate 13,000 | 13,263, `size` passes | `signoff_r5` |
+| Sustained beats per cycle, every slice, both directions | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r7` |
+| Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,069 (2.1 times the estimate, passes `size`) | `signoff_r7` |
+| Top cells (`synth_cells`) | estimate 13,000 | 13,263, `size` passes | `signoff_r7` |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS within -45 ps | 0 (worst +16.1 ps) | `runs/slice_grt_r4.rst`, 2df0664 |
-| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -2.8 ps (hold +5.0 ps) | `signoff_r5` |
-| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.4% routed | `scripts/layout_shares.py`, `signoff_r6` |
-| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +2.6 ps, hold +2.3 ps (slice signed off) | `signoff_r6` |
-| Setup and hold, top, all modes, SS and FF, extracted | 0 | setup -24.7 ps at SS (51 endpoints, worst `meta_rsp_tag[2]` to an agent clock gate enable), hold -1.7 ps at FF (1 endpoint) | `signoff_r6` |
-| Setup and hold, flat, both levels extracted | 0 | func: setup -20.4 ps at SS (+143.5 ps at FF), hold -11.6 ps at SS and -16.9 ps at FF; chain hops pass (least 114.2 ps); shift mode not run | `signoff_r6`, `scripts/flat_timing.py` |
-| Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 530.0 to 655.7 ps at SS, latest at the agent's registers; routed taps 345.3 to 357.0 ps | `signoff_r6`, `scripts/flat_timing.py` |
-| Skew across the flat block | 100 ps | arrival spread 125.7 ps at SS, 88.4 ps at FF | `signoff_r6`, `scripts/flat_timing.py` |
-| Tap arrival spread at SS | 20 ps | 11.6 ps routed | `signoff_r6`, `scripts/flat_timing.py` |
-| Hold buffers, share of cell area | under 10% | slice 3.64%, top 6.97%, both routed | `scripts/layout_shares.py`, `signoff_r6` |
-| SLVT share of cells | at most 28% | slice 3.96%, top 2.88%, both routed | `scripts/layout_shares.py`, `signoff_r6` |
-| Static IR drop, slice and top | 0.7% and 1.8% | slice 0.296% (VDD); top 1.47% (VSS), fed at 16 um pads on a 40 um grid; 1.77% in all | `signoff_r6` |
-| DRC and LVS, slice | no class beyond a stock block's | pass | `signoff_r6` |
-| DRC and LVS, top | no class beyond a stock block's | LVS and DRC pass (632 of 3,157 windows, as the command samples them); routing check: 1 M6 spacing marker beside the H-tree wire `htree_feed_south_out` | `signoff_r6` |
+| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -1.98 ps (hold +5.01 ps) | `signoff_r7` |
+| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.4% routed | `scripts/layout_shares.py`, `signoff_r7` |
+| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +2.6 ps, hold +2.3 ps (slice signed off) | `signoff_r7` |
+| Setup and hold, top, all modes, SS and FF, extracted | 0 | setup -25.1 ps at SS (47 endpoints, worst `meta_rsp_tag[0]` to an agent clock gate enable), hold +0.07 ps | `signoff_r7` |
+| Slew, top, every mode and corner | 0.32 ns | 4 pins at FF up to 0.3229 ns, all on one agent net (0.312 ns at SS) | `signoff_r7` |
+| Setup and hold, flat, both levels extracted, both modes | 0 | setup -19.5 ps at SS (+139.7 ps at FF; shift mode met), hold -10.6 ps at SS and -18.9 ps at FF in both modes; chain hops pass (least 114.2 ps) | `signoff_r7`, `scripts/flat_timing.py` |
+| Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 529.9 to 651.9 ps at SS, latest at the agent's registers; routed taps 345.2 to 356.9 ps | `signoff_r7`, `scripts/flat_timing.py` |
+| Skew across the flat block | 100 ps | arrival spread 122.0 ps at SS, 88.3 ps at FF | `signoff_r7`, `scripts/flat_timing.py` |
+| Tap arrival spread at SS | 20 ps | 11.7 ps routed | `signoff_r7`, `scripts/flat_timing.py` |
+| Hold buffers, share of cell area | under 10% | slice 3.64%, top 7.00%, both routed | `scripts/layout_shares.py`, `signoff_r7` |
+| SLVT share of cells | at most 28% | slice 3.96%, top 2.92%, both routed | `scripts/layout_shares.py`, `signoff_r7` |
+| Static IR drop, slice and top | 0.7% and 1.8% | slice 0.296% (VDD); top 1.47% (VSS), fed at 16 um pads on a 40 um grid; 1.77% in all | `signoff_r7` |
+| DRC and LVS, slice | no class beyond a stock block's | pass | `signoff_r7` |
+| DRC and LVS, top | no class beyond a stock block's | LVS, DRC (632 of 3,157 windows, as the command samples them) and the routing check pass | `signoff_r7` |
 
 Every open item is listed with its reason in `signoff/pending`. The table of
 runs is `runs/runs.csv`, with a record of each run that decided something.
@@ -112,15 +112,42 @@ Each level goes through the routed ECO stage once per global route
 (`slice-done`, `top-done`): one round at the slice and two at the top, each
 round on a fresh extraction of the routed database (`SLICE_ECO_ROUNDS`,
 `TOP_ECO_ROUNDS` in `flow/flow.mk`, `runs/top_eco_rounds_r1.rst`). From an empty build folder in a clean clone at
-0d56f50 it built the slice to GDS and views in 2 h and the top in a further
-2 h 5 min at twelve threads, and the top's sign-off run took about 1 h
-(`signoff_r6`, `runs/signoff_r6.rst`), with three top flow changes pulled
-in during the run. `make sim-powerup` runs the workload from twelve
+dd7b92e it built the slice to GDS and views in 1 h 45 min and the top in a
+further 1 h 34 min at twelve threads, and the top's sign-off run took 52
+min (`signoff_r7`, `runs/signoff_r7.rst`). `make sim-powerup` runs the workload from twelve
 random register start states with the assertions on. The top's sign-off run and the own checks run one after the
 other, since side by side they needed more than the machine's 48 GB.
 `slice-eco-ties` patches a database routed before the tie cells were kept,
 and a clean rebuild does not need it.
 `make views` writes the hand-off views of both levels to `build/views`, each file listed with its checksum in `MANIFEST.txt`.
+
+## Release
+
+Release 1.0 has not been made. Its run, `signoff_r7`, was `make signoff`
+from an empty build folder in a clean clone at dd7b92e, then `make
+views` on the same build (64 files with their manifest). It signed off the
+slice and left the top open on setup and slew, and flat timing open on
+insertion delay, skew, setup and hold. Against the figures of `signoff_r6`
+it regressed on slew at FF (4 pins at up to 0.3229 ns, none before) and on
+flat hold at FF (-18.9 against -16.9 ps), so it is not released on them
+(`runs/signoff_r7.rst`, section 6).
+
+Main has changed since dd7b92e; the change below has not been
+through a routed build of both levels:
+
+- The top's tree stage estimates the clock wires at the M6 and M7 layer
+  figures, which sign-off's extraction gives the H-tree's triple-width
+  wires, feeds each register band from its tap buffer's input, takes a
+  band's last pad out where it overshoots, and repairs setup to a 40 ps
+  margin. Judged at global route on `signoff_r6`'s placement: the bands
+  24 to 36 ps nearer the taps, the latest top register from 681.6 to about 650 ps,
+  worst setup -63.0 to -14.1 ps (`runs/top_clock_rc_r1.rst`).
+
+A third routed ECO round, tried on a copy of `signoff_r7`'s top, left the
+four slew pins as they were and read setup at -31.5 ps, so the flow keeps
+two rounds and the slew pins stay open (`runs/signoff_r7.rst`, section 6).
+The next release run is `make signoff` and `make views` from a clean clone
+of main.
 
 ## State
 
@@ -131,33 +158,36 @@ coverage at both levels (in CI), the sign-off configurations with the
 locked limits, constraints by level and mode, both levels built from an
 empty build folder to GDS by one command with the routed ECO stage, the
 views for the top and the hand-off views with a manifest (`make views`).
-The slice of `signoff_r6` is signed off (`SIGNOFF PASS flc_slice: 27
-passed`), and its own checks of that build pass: floorplan and scan check,
-utilization, hold-cell share (3.64%), SLVT share (3.96%), the scan function
-proof and the scan shift simulation (16 chains, 14,235 flops). The top of
-`signoff_r6` passes LVS, DRC, the static drop, slew and capacitance, the
-clock checks, the scan crossings, the levels check, the RTL and netlist comparisons, gate-level runs, structure,
-bench, coverage, mutants and power. The bus never crosses a slice, and M7
-over the slices carries only the H-tree.
+The slice of `signoff_r7` is signed off (`SIGNOFF PASS flc_slice: 27
+passed`), and the own checks of that build pass: floorplan and scan check,
+utilization, hold-cell shares (slice 3.64%, top 7.00%), SLVT shares (3.96%,
+2.92%), the scan function proof at both levels, the scan shift simulations
+of the slice (16 chains, 14,235 flops) and of the flat top (16 chains,
+118,667 flops) and the four-state check at both levels; they were run by
+hand on that build beside the top's sign-off run, with the Makefile's
+commands (`runs/signoff_r7.rst`, section 3). The top of `signoff_r7` passes LVS, DRC, routing, hold, the static
+drop, capacitance, the clock checks, the scan crossings, the levels check,
+the RTL and netlist comparisons, gate-level runs, structure, bench,
+coverage, mutants and power. The bus never crosses a slice, and M7 over the
+slices carries only the H-tree.
 
 Open, with the figure and cause in `signoff/pending`: the top's setup
-(-24.7 ps at SS at agent clock gate enables, where a 57-load agent net that
-the routed ECO cannot rebuffer sets the worst paths) and hold (-1.7 ps at
-FF, one endpoint); one M6 spacing marker beside an H-tree wire in the
-routing check, and global route with `-allow_congestion` (200 overflowing
-edges); and the flat insertion delay (up to 655.7 ps against 595 ps, latest at the
-top's own registers), skew (125.7 ps at SS) and flat timing (setup -20.4 ps
-at SS, hold -16.9 ps at FF). The routed H-tree taps arrive about 9% later
-than the tree stage estimates, and the top's register subtrees about 100 ps
-later, which the insertion budget does not yet allow for (specification,
-section 12.3). Of the top's own checks of `signoff_r6`, only the layout
-shares were run (hold cells 6.97%, SLVT 2.88%, both pass); the top's scan
-function proof and scan shift, the four-state check and the flat
-shift-mode sessions were not run before the session's end, and
-`runs/signoff_r6.rst` lists them as not run.
+(-25.1 ps at SS at agent clock gate enables: the metadata port's input
+budget counts from the mean register arrival, and the gates take their
+clock 124 ps earlier) and slew at FF (4 pins of one agent net that the
+second routed ECO round left); the flat insertion delay (up to 651.9 ps
+against 595 ps, latest at the top's own registers), skew (122.0 ps at SS)
+and flat timing (setup -19.5 ps at SS, hold -18.9 ps at FF). Global route
+of the top still runs with `-allow_congestion` (378 overflowing edges in
+`signoff_r7`, 200 in `signoff_r6`), which detailed routing clears.
+The tree stage estimated the H-tree's wires at half the resistance that
+sign-off extracts, so the top's register bands came out about 50 ps after
+the slices' mean; and the slices' own latest clock pins stand about 251 ps
+after their clock pin against a 225 ps share (`runs/top_clock_rc_r1.rst`,
+specification section 12.3).
 
 `runs/signoff.csv` is written by sign-off runs with `--record` and holds
-the figures of `signoff_r6`.
+the figures of `signoff_r7`.
 
 The sign-off command is used as installed; no item is open for a fault of
 the command itself. The global router's treatment of the top routing layer
