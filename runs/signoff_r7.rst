@@ -62,7 +62,11 @@ The top's sign-off run (06:05 to 06:57) ended::
   fail pending/*: nothing fails under the pending row flc_top:routing: remove the row
 
 The routing check passes (no marker at the H-tree's wire this time), so
-its row was removed. Hold passes at every corner (+0.068 ps). The four
+its row was removed. With the rows renewed (routing removed, electrical
+added, slack restated), ``signoff run signoff/flc_top.toml --only
+electrical,slack,routing`` on the same build, from a clone of main, ended
+``SIGNOFF PARTIAL flc_top (not signed off): 1 passed; open: slack,
+electrical``. Hold passes at every corner (+0.068 ps). The four
 slew pins are loads of one net, ``net30310``, driven by ``wire30315``, a
 BUFx24 that round 1 inserted, with 41 OA211 loads in the agent; SS reads
 0.312 ns on the same pin. Round 2 judged the nets it changed on placement
