@@ -50,6 +50,11 @@ TOP_ECO_HOLD_MARGIN    ?= 6
 TOP_ECO_SETUP_ARGS     ?= -skip_buffering -skip_buffer_removal
 # slew margin of the top's ECO rounds, percent (the flow's own is 10)
 TOP_ECO_SLEW_MARGIN    ?= 30
+# Nets whose extracted slew is within this many percent of the limit
+# after the round's repair_design get their loads split in two
+# (flow/scripts/split_loads.tcl); net30310 of signoff_r7 read 0.3229 ns
+# at FF after both rounds.
+TOP_ECO_SPLIT_MARGIN   ?= 5
 
 # $(call eco_repair,flow,results folder,from variant,variant,setup margin,hold margin,tag)
 # One round: extraction of the routed database, repair, incremental route.
@@ -198,12 +203,14 @@ top-route:
 # timing repair on the routed top, see eco_route above
 top-eco: export FLC_SETUP_REPAIR_ARGS = $(TOP_ECO_SETUP_ARGS)
 top-eco: export ECO_SLEW_MARGIN = $(TOP_ECO_SLEW_MARGIN)
+top-eco: export ECO_SPLIT_MARGIN = $(TOP_ECO_SPLIT_MARGIN)
 top-eco:
 	$(call eco_route,$(TOP_FLOW),build/flc_top/results/asap7/flc_top,$(TOP_ECO_FROM),$(TOP_ECO_VARIANT),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
 
 TOP_ECO_TAG ?= eco
 top-eco-round: export FLC_SETUP_REPAIR_ARGS = $(TOP_ECO_SETUP_ARGS)
 top-eco-round: export ECO_SLEW_MARGIN = $(TOP_ECO_SLEW_MARGIN)
+top-eco-round: export ECO_SPLIT_MARGIN = $(TOP_ECO_SPLIT_MARGIN)
 top-eco-round:
 	$(call eco_repair,$(TOP_FLOW),build/flc_top/results/asap7/flc_top,base,base,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_TAG))
 

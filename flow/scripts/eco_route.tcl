@@ -106,6 +106,15 @@ if { [info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne "" } {
 set cap_margin  [expr {[info exists ::env(CAP_MARGIN)] && $::env(CAP_MARGIN) ne "" ? $::env(CAP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
+# A net whose extracted slew stays over the limit after repair_design,
+# which judges it on an estimate of its own, gets its loads split
+# (split_loads.tcl). A level turns this on with ECO_SPLIT_MARGIN, percent
+# under the cells' 320 ps limit, which is the specification's 0.32 ns.
+if { [info exists ::env(ECO_SPLIT_MARGIN)] && $::env(ECO_SPLIT_MARGIN) ne "" } {
+  source flow/scripts/split_loads.tcl
+  flc_split_loads 320.0 $::env(ECO_SPLIT_MARGIN) 8 BUFx12f_ASAP7_75t_R
+}
+
 source flow/scripts/hold_repair.tcl
 flc_repair_timing
 

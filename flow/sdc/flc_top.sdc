@@ -105,6 +105,14 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
+# The specification's 0.32 ns transition limit holds on every net. The
+# cells' Liberty carries it as max_transition, but the slice's timing view
+# gives its input pins none, so without this line neither the flow's
+# repair nor the timing checks saw a slice input: on the top of
+# signoff_r7, 85 slice pins stood over 0.32 ns, scan_en up to 2.79 ns
+# (one BUFx8 drove all eight slices) and scan_in links up to 0.64 ns.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set l2_outside  [at_mean_arrival clk_l2]
 set reg_outside [at_mean_arrival clk_reg]
