@@ -99,6 +99,15 @@ driving it, and every output with a load of 4 fF. Each port passes one
 buffer in the strips. The port budgets are given in the interface, section 3,
 and their split inside the block in the specification, section 12.8.
 
+Every pin of the block, the slices' pins inside it included, is held to
+the specification's 0.32 ns transition: the top's SDC sets
+``set_max_transition 320`` on the design, since the slice's Liberty view
+(``write_timing_model``) carries no ``max_transition`` on its inputs. An
+integrator who builds with the slice's view must set that limit too, or
+the slices' inputs go unchecked: before the line was added, ``scan_en``
+reached the slices at up to 2.79 ns and the scan links at up to 0.64 ns in
+``signoff_r7`` (``runs/top_slew_r1.rst``).
+
 3 Clocks
 ========
 
