@@ -330,9 +330,9 @@ The items below were not checked, or were checked only in part.
 * ``scripts/flat_timing.py`` reports the block's worst slack, each chain hop
   between slices and two lumped directions between the top and the slices.
   The L2 streams, the credits between slices and the scan links appear only in
-  the block's worst slack. Its last run, ``flat_mixed_r1``, linked a slice
-  and a top of different builds.
+  the block's worst slack. Its run on ``signoff_r7`` linked the slice and the
+  top of that one build.
 * Every scan chain was shifted in simulation on the routed levels of
-  ``signoff_r1`` (16 chains, 118,667 flops), but no test patterns or fault
+  ``signoff_r7`` (16 chains, 118,667 flops), but no test patterns or fault
   coverage are provided.
 * No set of views has been written from a signed-off database.
