@@ -30,8 +30,8 @@ Partitions           8 x ``flc_slice``, 176.904 um square, slices 0 to 3 in R0
 SRAMs                48, six in each slice
 Signal routing       M1 to M7, where M7 over the slices carries the H-tree alone
 Supply               M8 and M9 mesh, supply pins on M9 (section 4)
-Power                344.8 mW at TT on the workload run, 316.9 mW of it in the
-                     eight slices at 39.61 mW each (``signoff_r7``)
+Power                345.2 mW at TT on the workload run, 316.9 mW of it in the
+                     eight slices at 39.61 mW each (``signoff_r8``)
 ===================  ===========================================================
 
 The block uses M1 to M9 over its whole outline, so chip wiring passes around
@@ -133,11 +133,11 @@ release run. The latest measured figures are listed below.
 =================================================  ===================  =================  ========================
 Figure                                             SS                   FF                 Run
 =================================================  ===================  =================  ========================
-Slice registers after the slice's pin, mean        221.4 ps             137.5 ps           ``signoff_r7``, slice views
+Slice registers after the slice's pin, mean        221.4 ps             137.5 ps           ``signoff_r8``, slice views
 Taps after the block's pin, tree stage             316.9 to 318.4 ps    not recorded       ``signoff_r5``, top
-Taps after the block's pin, routed                 345.2 to 356.9 ps    spread 11.2 ps     ``signoff_r7``, flat
-Any register or SRAM after the block's pin         529.9 to 651.9 ps    360.6 to 448.8 ps  ``signoff_r7``, flat
-Arrival spread over the block                      122.0 ps             88.3 ps            ``signoff_r7``, flat
+Taps after the block's pin, routed                 345.3 to 362.7 ps    spread 17.0 ps     ``signoff_r8``, flat
+Any register or SRAM after the block's pin         530.0 to 639.3 ps    360.5 to 437.9 ps  ``signoff_r8``, flat
+Arrival spread over the block                      109.3 ps             77.3 ps            ``signoff_r8``, flat
 =================================================  ===================  =================  ========================
 
 The H-tree runs on M6 and M7 since ``signoff_r3``. Routed, its taps arrive
@@ -184,9 +184,9 @@ workload run.
 =====  =====  ==========================================  ==============
 Level  Share  Measured                                    Run
 =====  =====  ==========================================  ==============
-Slice  0.7%   0.296% on VDD, 0.280% on VSS                ``signoff_r7``
-Top    1.8%   1.47% on VSS, 1.37% on VDD, fed at pads      ``signoff_r7``
-Block  2.5%   1.77% (slice 0.296%, top 1.47%)             ``signoff_r7``
+Slice  0.7%   0.296% on VDD, 0.280% on VSS                ``signoff_r8``
+Top    1.8%   1.755% on VDD, 1.47% on VSS, fed at pads     ``signoff_r8``
+Block  2.5%   2.05% (slice 0.296%, top 1.755%)            ``signoff_r8``
 =====  =====  ==========================================  ==============
 
 The shares assume that the chip's grid above M9 feeds each net at 16 um
@@ -194,9 +194,11 @@ pads on a 40 um grid, VDD and VSS half a pitch apart (the specification,
 section 11), and the top's sign-off runs since ``signoff_r3`` feed each net
 at such points. The drop in the chip's grid above those points is the
 chip's and is not part of the 2.5%. Both levels meet their shares in
-``signoff_r6`` and ``signoff_r7``, after the rail ends beside the slice's SRAMs were placed
+``signoff_r6`` to ``signoff_r8``, after the rail ends beside the slice's SRAMs were placed
 next to a feed (the specification, section 11) and the top's outer strips
-were fed across from the M8 straps over the slices.
+were fed across from the M8 straps over the slices. In ``signoff_r8`` the
+top's worst VDD drop (12.3 mV) sits at a clock driver of the south
+register band in the spine, at 186.7 um, 122.3 um, with 0.045% left.
 
 5 Resets
 ========
@@ -311,11 +313,11 @@ built, are written the same way by ``make slice-views``.
 The items below were not checked, or were checked only in part.
 
 * The block is not signed off, and ``signoff/pending`` lists each open item
-  with its figure. In ``signoff_r7`` the slice is signed off. The top
-  passes LVS, DRC, routing, hold, the static drop, the clock checks and
-  the levels check, and is open on setup (-25.1 ps at SS) and on slew at
-  FF (4 pins of one agent net at 0.3229 ns against 0.32 ns). Insertion
-  delay, skew and flat timing miss their targets (``signoff_r7``, flat).
+  with its figure. In ``signoff_r8`` the slice is signed off. The top
+  passes LVS, DRC, hold, slew, the static drop, the clock checks and the
+  levels check, and is open on setup (-26.6 ps at SS) and on one M7
+  spacing marker beside a clock band feed. Insertion delay, skew and flat
+  timing miss their targets (``signoff_r8``, flat).
 * The kit has no antenna rules, so the antenna check has nothing to judge,
   and the LEF view carries no antenna figures for the chip's own check.
 * The 48 SRAMs are the kit's ``fakeram7_64x256`` and ``fakeram_256x64``,
@@ -330,7 +332,7 @@ The items below were not checked, or were checked only in part.
 * ``scripts/flat_timing.py`` reports the block's worst slack, each chain hop
   between slices and two lumped directions between the top and the slices.
   The L2 streams, the credits between slices and the scan links appear only in
-  the block's worst slack. Its run on ``signoff_r7`` linked the slice and the
+  the block's worst slack. Its run on ``signoff_r8`` linked the slice and the
   top of that one build.
 * Every scan chain was shifted in simulation on the routed levels of
   ``signoff_r7`` (16 chains, 118,667 flops), but no test patterns or fault

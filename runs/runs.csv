@@ -91,3 +91,5 @@ signoff_r7,flc_slice,signoff,2.6,0,2.3,0,0,10698,"make signoff from an empty bui
 signoff_r7,flc_top,signoff,-25.11,-486,0.07,378,0,4725.7,"same run: 25 pass; routing passes (row removed), hold +0.07 ps; open: setup -25.1 ps on 47 endpoints at agent clock gate enables, slew at FF on 4 pins of one agent net (0.3229 ns); flat func setup -19.5 ps, hold -18.9 ps at FF, insertion 651.9 ps, spread 122.0 ps; regressed on slew and flat hold against signoff_r6, so not released (runs/signoff_r7.rst)"
 top_eco_rounds_r2,flc_top,eco,-31.54,-496,0.07,,0,,"third routed ECO round on a copy of signoff_r7's top in scratch: 29 slew misses at 30% margin, 3 buffers; sign-off --only electrical,slack read the same 4 FF slew pins (0.3229 ns) and setup -31.5 ps on 42 endpoints; the flow keeps two rounds (runs/signoff_r7.rst)"
 top_slew_r1,flc_top,trace,,,,,,,"sessions on signoff_r7's top: round 2's repair_design left net30310 (0.3235 ns extracted, judged on its own estimate); split_loads.tcl split it in the session; the slice view has no input max_transition, so 85 slice pins over 0.32 ns went unchecked (scan_en 2.79 ns); set_max_transition 320 in the top SDC, and on 3_place.odb repair_design then inserted 183 buffers in 129 nets, none left (runs/top_slew_r1.rst)"
+signoff_r8,flc_slice,signoff,2.6,0,2.3,0,0,10698,"make signoff from an empty build in a clean clone at 11d1fb7 with nothing pulled in (release run): SIGNOFF PASS flc_slice (27 passed), figures equal to signoff_r7 (runs/signoff_r8.rst)"
+signoff_r8,flc_top,signoff,-26.62,-739,5.51,64,1,4821.1,"same run: 25 pass; slew passes with the slice pins under the limit (row removed), hold +5.5 ps; open: setup -26.6 ps on 63 endpoints inside the agent through a 41-load net split by the routed ECO, one M7 spacing marker beside the south band feed; flat func setup -26.6 ps, hold -18.6 ps at FF (TNS -459.9), insertion 639.3 ps, spread 109.3 ps, tap spread 17.4 ps; regressed on top setup and routing against signoff_r7, so not released (runs/signoff_r8.rst)"

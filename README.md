@@ -10,7 +10,7 @@ register port, the 544-bit pass-through bus and the clock H-tree.
 
 <img src="runs/top_routed.png" alt="Routed top with eight slices, M5 to M7" height="360">
 
-The routed top with its eight slices (M5 to M7) of `signoff_r7`, drawn by
+The routed top with its eight slices (M5 to M7) of `signoff_r8`, drawn by
 `scripts/layout_picture.py`: the bus and its three stations in the spine
 between the slice columns, the agent beside the two southern slices, and
 the H-tree's runs on M7 over the slices. `runs/slice_routed.png` shows the
@@ -22,19 +22,19 @@ plan review is `doc/design_review.rst` and the test plan is
 `doc/verification.rst`.
 
 **The design is not signed off, and release 1.0 has not been made.** The
-latest build, `signoff_r7` (`runs/signoff_r7.rst`), was made by `make
-signoff` from an empty build folder in a clean clone at dd7b92e with
+latest build, `signoff_r8` (`runs/signoff_r8.rst`), was made by `make
+signoff` from an empty build folder in a clean clone at 11d1fb7 with
 nothing pulled in, as the release run. Its slice is signed off: `SIGNOFF
 PASS flc_slice: 27 passed` (setup +2.6 ps, hold +2.3 ps, static drop
-0.296%). Its top passes 25 items, among them LVS, DRC, routing, hold, the
-static drop (1.47% against 1.8%), the scan crossings and the gate-level
-runs, and is open on setup (-25.1 ps at SS on 47 endpoints, at agent clock
-gate enables) and on slew at FF (4 pins of one agent net at 0.3229 ns
-against 0.32 ns). Flat across both levels, insertion delay (up to 651.9 ps
-against 595 ps), skew (122.0 ps at SS against 100 ps) and flat setup and
-hold miss their targets. Against the figures of `signoff_r6` the run
-regressed on slew and on flat hold at FF, so it is not released; see the
-section Release below.
+0.296%). Its top passes 25 items, among them LVS, DRC, hold (+5.5 ps),
+slew (now with the slices' input pins under the 0.32 ns limit), the static
+drop (1.755% against 1.8%), the scan crossings and the gate-level runs,
+and is open on setup (-26.6 ps at SS on 63 endpoints, inside the agent)
+and on one M7 routing marker beside a clock band feed. Flat across both
+levels, insertion delay (up to 639.3 ps against 595 ps), skew (109.3 ps
+at SS against 100 ps) and flat setup and hold miss their targets. Against
+`signoff_r7` the run regressed on top setup and on the routing marker, so
+it is not released; see the section Release below.
 
 ## RTL freeze
 
@@ -54,24 +54,24 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained beats per cycle, every slice, both directions | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r7` |
-| Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,069 (2.1 times the estimate, passes `size`) | `signoff_r7` |
-| Top cells (`synth_cells`) | estimate 13,000 | 13,263, `size` passes | `signoff_r7` |
+| Sustained beats per cycle, every slice, both directions | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r8` |
+| Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,069 (2.1 times the estimate, passes `size`) | `signoff_r8` |
+| Top cells (`synth_cells`) | estimate 13,000 | 13,263, `size` passes | `signoff_r8` |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS within -45 ps | 0 (worst +16.1 ps) | `runs/slice_grt_r4.rst`, 2df0664 |
-| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -1.98 ps (hold +5.01 ps) | `signoff_r7` |
-| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.4% routed | `scripts/layout_shares.py`, `signoff_r7` |
-| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +2.6 ps, hold +2.3 ps (slice signed off) | `signoff_r7` |
-| Setup and hold, top, all modes, SS and FF, extracted | 0 | setup -25.1 ps at SS (47 endpoints, worst `meta_rsp_tag[0]` to an agent clock gate enable), hold +0.07 ps | `signoff_r7` |
-| Slew, top, every mode and corner | 0.32 ns | 4 pins at FF up to 0.3229 ns, all on one agent net (0.312 ns at SS) | `signoff_r7` |
-| Setup and hold, flat, both levels extracted, both modes | 0 | setup -19.5 ps at SS (+139.7 ps at FF; shift mode met), hold -10.6 ps at SS and -18.9 ps at FF in both modes; chain hops pass (least 114.2 ps) | `signoff_r7`, `scripts/flat_timing.py` |
-| Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 529.9 to 651.9 ps at SS, latest at the agent's registers; routed taps 345.2 to 356.9 ps | `signoff_r7`, `scripts/flat_timing.py` |
-| Skew across the flat block | 100 ps | arrival spread 122.0 ps at SS, 88.3 ps at FF | `signoff_r7`, `scripts/flat_timing.py` |
-| Tap arrival spread at SS | 20 ps | 11.7 ps routed | `signoff_r7`, `scripts/flat_timing.py` |
-| Hold buffers, share of cell area | under 10% | slice 3.64%, top 7.00%, both routed | `scripts/layout_shares.py`, `signoff_r7` |
-| SLVT share of cells | at most 28% | slice 3.96%, top 2.92%, both routed | `scripts/layout_shares.py`, `signoff_r7` |
-| Static IR drop, slice and top | 0.7% and 1.8% | slice 0.296% (VDD); top 1.47% (VSS), fed at 16 um pads on a 40 um grid; 1.77% in all | `signoff_r7` |
-| DRC and LVS, slice | no class beyond a stock block's | pass | `signoff_r7` |
-| DRC and LVS, top | no class beyond a stock block's | LVS, DRC (632 of 3,157 windows, as the command samples them) and the routing check pass | `signoff_r7` |
+| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -7.98 ps after repair at a 40 ps margin (hold -7.81 ps) | `signoff_r8` |
+| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.4% routed | `scripts/layout_shares.py`, `signoff_r8` |
+| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +2.6 ps, hold +2.3 ps (slice signed off) | `signoff_r8` |
+| Setup and hold, top, all modes, SS and FF, extracted | 0 | setup -26.6 ps at SS (63 endpoints, worst inside the agent, `u_agent.entry_state[0][3]` to `u_agent.up_flit[0][4]`), hold +5.5 ps | `signoff_r8` |
+| Slew, top, every mode and corner | 0.32 ns | met, the slices' input pins included | `signoff_r8` |
+| Setup and hold, flat, both levels extracted, both modes | 0 | setup -26.6 ps at SS (+146.6 ps at FF; shift mode met), hold -10.8 ps at SS and -18.6 ps at FF in both modes; chain hops pass (least 112.3 ps) | `signoff_r8`, `scripts/flat_timing.py` |
+| Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 530.0 to 639.3 ps at SS, latest at the agent's registers; routed taps 345.3 to 362.7 ps | `signoff_r8`, `scripts/flat_timing.py` |
+| Skew across the flat block | 100 ps | arrival spread 109.3 ps at SS, 77.3 ps at FF | `signoff_r8`, `scripts/flat_timing.py` |
+| Tap arrival spread at SS | 20 ps | 17.4 ps routed | `signoff_r8`, `scripts/flat_timing.py` |
+| Hold buffers, share of cell area | under 10% | slice 3.64%, top 8.00%, both routed | `scripts/layout_shares.py`, `signoff_r8` |
+| SLVT share of cells | at most 28% | slice 3.96%, top 3.61%, both routed | `scripts/layout_shares.py`, `signoff_r8` |
+| Static IR drop, slice and top | 0.7% and 1.8% | slice 0.296% (VDD); top 1.755% (VDD, at a clock driver of the south register band), fed at 16 um pads on a 40 um grid; 2.05% in all | `signoff_r8` |
+| DRC and LVS, slice | no class beyond a stock block's | pass | `signoff_r8` |
+| DRC and LVS, top | no class beyond a stock block's | LVS and DRC (632 of 3,157 windows, as the command samples them) pass; the routing check finds one M7 spacing marker beside the south band's clock feed | `signoff_r8` |
 
 Every open item is listed with its reason in `signoff/pending`. The table of
 runs is `runs/runs.csv`, with a record of each run that decided something.
@@ -123,31 +123,23 @@ and a clean rebuild does not need it.
 
 ## Release
 
-Release 1.0 has not been made. Its run, `signoff_r7`, was `make signoff`
-from an empty build folder in a clean clone at dd7b92e, then `make
-views` on the same build (64 files with their manifest). It signed off the
-slice and left the top open on setup and slew, and flat timing open on
-insertion delay, skew, setup and hold. Against the figures of `signoff_r6`
-it regressed on slew at FF (4 pins at up to 0.3229 ns, none before) and on
-flat hold at FF (-18.9 against -16.9 ps), so it is not released on them
-(`runs/signoff_r7.rst`, section 6).
+Release 1.0 has not been made. Its latest run, `signoff_r8`, was `make
+signoff` from an empty build folder in a clean clone at 11d1fb7, then
+`make views` on the same build (64 files with their manifest). It signed
+off the slice, closed the top's slew and took global route overflow from
+378 to 64, the flat insertion from 651.9 to 639.3 ps and the flat spread
+from 122.0 to 109.3 ps. Against `signoff_r7` it regressed on the top's
+setup (-26.6 against -25.1 ps, 63 endpoints against 47) and on routing
+(one M7 spacing marker beside the south register band's clock feed, none
+before), so it is not released on them (`runs/signoff_r8.rst`, section 6).
+Still open: flat insertion delay, skew and flat setup and hold.
 
-Main has changed since dd7b92e; the change below has not been
-through a routed build of both levels:
-
-- The top's tree stage estimates the clock wires at the M6 and M7 layer
-  figures, which sign-off's extraction gives the H-tree's triple-width
-  wires, feeds each register band from its tap buffer's input, takes a
-  band's last pad out where it overshoots, and repairs setup to a 40 ps
-  margin. Judged at global route on `signoff_r6`'s placement: the bands
-  24 to 36 ps nearer the taps, the latest top register from 681.6 to about 650 ps,
-  worst setup -63.0 to -14.1 ps (`runs/top_clock_rc_r1.rst`).
-
-A third routed ECO round, tried on a copy of `signoff_r7`'s top, left the
-four slew pins as they were and read setup at -31.5 ps, so the flow keeps
-two rounds and the slew pins stay open (`runs/signoff_r7.rst`, section 6).
-The next release run is `make signoff` and `make views` from a clean clone
-of main.
+The fixes that this run points to, none of them built yet: a buffer tree
+for the agent's high-fanout decode nets before routing, since the routed
+ECO's load split took their slew under the limit but added a stage on the
+worst setup path; and signal runs kept off M7 beside the band feeds in the
+spine. The next release run is `make signoff` and `make views` from a
+clean clone of main.
 
 ## State
 
@@ -158,36 +150,34 @@ coverage at both levels (in CI), the sign-off configurations with the
 locked limits, constraints by level and mode, both levels built from an
 empty build folder to GDS by one command with the routed ECO stage, the
 views for the top and the hand-off views with a manifest (`make views`).
-The slice of `signoff_r7` is signed off (`SIGNOFF PASS flc_slice: 27
+The slice of `signoff_r8` is signed off (`SIGNOFF PASS flc_slice: 27
 passed`), and the own checks of that build pass: floorplan and scan check,
-utilization, hold-cell shares (slice 3.64%, top 7.00%), SLVT shares (3.96%,
-2.92%), the scan function proof at both levels, the scan shift simulations
-of the slice (16 chains, 14,235 flops) and of the flat top (16 chains,
-118,667 flops) and the four-state check at both levels; they were run by
-hand on that build beside the top's sign-off run, with the Makefile's
-commands (`runs/signoff_r7.rst`, section 3). The top of `signoff_r7` passes LVS, DRC, routing, hold, the static
-drop, capacitance, the clock checks, the scan crossings, the levels check,
-the RTL and netlist comparisons, gate-level runs, structure, bench,
-coverage, mutants and power. The bus never crosses a slice, and M7 over the
-slices carries only the H-tree.
+utilization, hold-cell shares (slice 3.64%, top 8.00%), SLVT shares (3.96%,
+3.61%), the scan function proof at both levels, the scan shift simulation
+of the slice (16 chains, 14,235 flops) and the four-state check at both
+levels; they were run by hand on that build beside the top's sign-off run,
+with the Makefile's commands (`runs/signoff_r8.rst`, section 3). The top
+of `signoff_r8` passes LVS, DRC, hold, slew, the static drop, capacitance,
+the clock checks, the scan crossings, the levels check, the RTL and
+netlist comparisons, gate-level runs, structure, bench, coverage, mutants
+and power. The bus never crosses a slice, and M7 over the slices carries
+only the H-tree.
 
 Open, with the figure and cause in `signoff/pending`: the top's setup
-(-25.1 ps at SS at agent clock gate enables: the metadata port's input
-budget counts from the mean register arrival, and the gates take their
-clock 124 ps earlier) and slew at FF (4 pins of one agent net that the
-second routed ECO round left); the flat insertion delay (up to 651.9 ps
-against 595 ps, latest at the top's own registers), skew (122.0 ps at SS)
-and flat timing (setup -19.5 ps at SS, hold -18.9 ps at FF). Global route
-of the top still runs with `-allow_congestion` (378 overflowing edges in
-`signoff_r7`, 200 in `signoff_r6`), which detailed routing clears.
-The tree stage estimated the H-tree's wires at half the resistance that
-sign-off extracts, so the top's register bands came out about 50 ps after
-the slices' mean; and the slices' own latest clock pins stand about 251 ps
-after their clock pin against a 225 ps share (`runs/top_clock_rc_r1.rst`,
-specification section 12.3).
+(-26.6 ps at SS inside the agent, through a 41-load decode net that the
+routed ECO split for slew) and one M7 routing marker beside the south
+band's clock feed; the flat insertion delay (up to 639.3 ps against 595
+ps, latest at the top's own registers), skew (109.3 ps at SS) and flat
+timing (setup -26.6 ps at SS, hold -18.6 ps at FF). Global route of the
+top still runs with `-allow_congestion` (64 overflowing edges in
+`signoff_r8`, 378 in `signoff_r7`), which detailed routing clears. The
+H-tree's taps arrive at 345.3 to 362.7 ps, since sign-off extracts its
+triple-width wires at the single-width resistance, and the slices' own
+latest clock pins stand about 251 ps after their clock pin against a 225
+ps share (`runs/top_clock_rc_r1.rst`, specification section 12.3).
 
 `runs/signoff.csv` is written by sign-off runs with `--record` and holds
-the figures of `signoff_r7`.
+the figures of `signoff_r8`.
 
 The sign-off command is used as installed; no item is open for a fault of
 the command itself. The global router's treatment of the top routing layer
