@@ -101,8 +101,16 @@ Top hold cells, SLVT share (routed)         8.00%, 3.61%, pass
 Scan function proof, slice and top          PROOF HOLDS at both levels
 Slice scan shift                            pass, 16 chains, 14,235 flops, 954 cycles
 Four-state check, slice and top             pass (11 and 10 control outputs)
-Top scan shift (flat, all eight slices)     see below
+Top scan shift (flat, all eight slices)     pass, 16 chains, 118,667 flops, 7,484 cycles
 ==========================================  =======================================
+
+The top's flat scan shift compiled in 54 s and shifted in 3,326 s::
+
+  SCAN SHIFT PASS: flc_top, 16 chains, 118667 flops, 7484 cycles
+
+``make signoff`` goes on to run the own checks again one after the
+other once the top's sign-off run ends; that repeat was still running
+when this record was written.
 
 4 Flat timing
 =============

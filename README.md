@@ -153,9 +153,9 @@ views for the top and the hand-off views with a manifest (`make views`).
 The slice of `signoff_r8` is signed off (`SIGNOFF PASS flc_slice: 27
 passed`), and the own checks of that build pass: floorplan and scan check,
 utilization, hold-cell shares (slice 3.64%, top 8.00%), SLVT shares (3.96%,
-3.61%), the scan function proof at both levels, the scan shift simulation
-of the slice (16 chains, 14,235 flops) and the four-state check at both
-levels; they were run by hand on that build beside the top's sign-off run,
+3.61%), the scan function proof at both levels, the scan shift simulations
+of the slice (16 chains, 14,235 flops) and of the flat top (16 chains,
+118,667 flops) and the four-state check at both levels; they were run by hand on that build beside the top's sign-off run,
 with the Makefile's commands (`runs/signoff_r8.rst`, section 3). The top
 of `signoff_r8` passes LVS, DRC, hold, slew, the static drop, capacitance,
 the clock checks, the scan crossings, the levels check, the RTL and
