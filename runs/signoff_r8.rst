@@ -60,7 +60,11 @@ The top's sign-off run (about 12:31 to 13:25) ended::
   fail rules/Metal_Spacing/M7: 1 in .../routing/violations.txt: htree_top_south_0_out and net31644 at 210.880 100.464 um
 
 The slew check passes, with the slice pins now under the limit too, so
-the electrical row was removed. The worst setup path runs inside the
+the electrical row was removed. With the rows renewed (electrical removed,
+routing added, slack restated), ``signoff run signoff/flc_top.toml --only
+electrical,slack,routing`` on the same build, from a clone of main, ended
+``SIGNOFF PARTIAL flc_top (not signed off): 1 passed; open: routing,
+slack``. The worst setup path runs inside the
 agent through a 41-load decode net: three BUFx24 wire buffers, then the
 split buffer ``eco_split_132665`` of round 2 (74 ps into 21 loads). The
 split took the net's slew under the limit and added a stage that the
