@@ -101,11 +101,15 @@ and their split inside the block in the specification, section 12.8.
 
 Every pin of the block, the slices' pins inside it included, is held to
 the specification's 0.32 ns transition: the top's SDC sets
-``set_max_transition 320`` on the design, since the slice's Liberty view
-(``write_timing_model``) carries no ``max_transition`` on its inputs. An
-integrator who builds with the slice's view must set that limit too, or
-the slices' inputs go unchecked: before the line was added, ``scan_en``
-reached the slices at up to 2.79 ns and the scan links at up to 0.64 ns in
+``set_max_transition 320`` on the design. ``write_timing_model`` gives a
+partition's input pins no ``max_transition``, so the view session adds
+``max_transition : 320`` (ps) to every input pin and bus of each Liberty
+view it writes (``flow/scripts/view_limits.tcl``); a design that reads the
+views then holds the slices' inputs to the limit without an SDC line of
+its own. The views of ``signoff_r8`` and of earlier runs were written
+before this step and carry no such limit, and there an integrator must set
+it in the SDC: before the top's line was added, ``scan_en`` reached the
+slices at up to 2.79 ns and the scan links at up to 0.64 ns in
 ``signoff_r7`` (``runs/top_slew_r1.rst``).
 
 3 Clocks

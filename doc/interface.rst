@@ -214,13 +214,17 @@ minimum input delay on chain ports and on ``cfg_word`` and ``rst_l2_n`` is the
 sender's minimum clock-to-pin time at FF less 91 ps, and hold is met inside
 the slice. The L2 stream ports are those of section 3.2 for one slice, with
 widths 1, 26, 5 and 256, on the west edge with a budget of 389 ps.
+The budgets below are those of mode ``func``. In mode ``shift`` the slice's
+SDC (``flow/sdc/flc_slice.sdc``) keeps the same shares of the 10 ns period:
+the chain, configuration, status, reset and scan ports 60% (6 ns) and the L2
+stream ports 30% plus the top's 25 ps (3.025 ns).
 
 ===================  ===  =====  ======  ======  ======  ==========  ======================================================
 Name                 Dir  Width  Clock   Edge    Budget  Reset       Meaning
 ===================  ===  =====  ======  ======  ======  ==========  ======================================================
 ``clk_l2``           in   1              centre                      Clock from the tap, pin on M6.
 ``rst_l2_n``         in   1      clk_l2  E       545 ps              Reset from the row stage. The slice adds one register.
-``slice_id``         in   3              E       none                Slice number, tied at the top, not timed.
+``slice_id``         in   3              E       545 ps              Slice number, tied at the top.
 L2 streams                       clk_l2  W       389 ps              As in section 3.2, for this slice.
 ``down_in_flit``     in   80     clk_l2  N       545 ps              Down flit from the slice to the north.
 ``down_in_credit``   out  1      clk_l2  N       545 ps  0           Credit pulse to the slice to the north.
@@ -232,9 +236,9 @@ L2 streams                       clk_l2  W       389 ps              As in secti
 ``up_out_credit``    in   1      clk_l2  N       545 ps              Credit pulse from the north.
 ``cfg_word``         in   32     clk_l2  E       545 ps              Configuration word from the row stage (section 6.3).
 ``status_word``      out  32     clk_l2  E       545 ps  0           Status selected by cfg_word[9:6], registered.
-``scan_en``          in   1      clk_l2  E       3 ns                Scan shift enable, 0 in func.
-``scan_in``          in   16     clk_l2  E       3 ns                Scan chain inputs.
-``scan_out``         out  16     clk_l2  E       3 ns    0           Scan chain outputs, tied to 0 in the RTL.
+``scan_en``          in   1      clk_l2  E       545 ps              Scan shift enable, 0 in func.
+``scan_in``          in   16     clk_l2  E       545 ps              Scan chain inputs.
+``scan_out``         out  16     clk_l2  E       545 ps  0           Scan chain outputs, tied to 0 in the RTL.
 ===================  ===  =====  ======  ======  ======  ==========  ======================================================
 
 

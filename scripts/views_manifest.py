@@ -19,8 +19,9 @@ NOTES = [
     ("liberty", "write_timing_model in one openroad session a corner, with only that "
                 "corner's libraries loaded, from the flow's 6_final.sdc (scan_en free, so "
                 "one model serves both modes) without its set_driving_cell lines, and "
-                "with a source latency of 0. The top's sessions load the slice's Liberty "
-                "of the same corner from this folder."),
+                "with a source latency of 0, and max_transition 320 ps added to every "
+                "input pin and bus (flow/scripts/view_limits.tcl). The top's sessions load "
+                "the slice's Liberty of the same corner from this folder."),
     ("latency", "Mean late clock arrival at the registers from the clk_l2 pin (ps) and "
                 "the number of registers, from the Liberty session."),
     ("netlist", "The flow's 6_final.v, copied."),

@@ -52,6 +52,14 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(VIEW_CELL) \
   $::env(VIEW_DIR)/$::env(VIEW_NAME).lib
 
+# The timing model gives the partition's input pins no max_transition, so
+# a design that reads the view has no limit there unless its SDC sets one:
+# on signoff_r7's top 85 slice pins stood over 0.32 ns unchecked
+# (runs/top_slew_r1.rst). The specification's 0.32 ns limit on every net
+# goes onto every input pin and bus of the view, in its time unit.
+source flow/scripts/view_limits.tcl
+flc_view_input_limit $::env(VIEW_DIR)/$::env(VIEW_NAME).lib 0.32
+
 # ---------------------------------------------------------------- clock latency
 # Mean late arrival at the slice's registers from its clock pin, which the
 # slice's port delays count from and the top's register subtree is
