@@ -279,6 +279,16 @@ lappend route_args -output_drc $::env(REPORTS_DIR)/5_2_route_${eco_tag}_drc.rpt 
 
 source_env_var_if_exists PRE_DETAIL_ROUTE_TCL
 
+# Keep-outs beside the wires of the nets with a routing rule, on the
+# layers in ECO_NDR_GUARD, for the ECO's detailed route only
+# (ndr_guard.tcl): the router routed an ECO net past an H-tree jog at
+# 0.064 um and reported no violation (signoff_r8).
+set ndr_guard {}
+if { [info exists ::env(ECO_NDR_GUARD)] && $::env(ECO_NDR_GUARD) ne "" } {
+  source flow/scripts/ndr_guard.tcl
+  set ndr_guard [flc_ndr_guard_add $::env(ECO_NDR_GUARD) 0.072 0.024]
+}
+
 # The router can stop on a pin with no access point on a net that was not
 # touched, when a new cell stands beside it (DRT-1231). That net's wires go
 # too, and the route runs again.
@@ -300,6 +310,10 @@ for {set attempt 1} {1} {incr attempt} {
       utl::info FLW 995 "eco_route: wires of [[$iterm getNet] getName] removed for $name"
     }
   }
+}
+
+if { [llength $ndr_guard] > 0 } {
+  flc_ndr_guard_remove $ndr_guard
 }
 
 source_env_var_if_exists POST_DETAIL_ROUTE_TCL
