@@ -168,11 +168,63 @@ foreach inst [$block getInsts] {
     lappend agent_registers $inst
   }
 }
-set agent_logic [exclusive_cone $agent_registers]
-utl::info FLW 934 "macros: [llength $agent_logic] gates feed only the agent's registers"
+# The agent's clock gates carry no instance path either. A gate whose
+# gated clock reaches only agent registers joins them, and so does the
+# enable logic that feeds only such gates and registers. Left out, all
+# 249 gates stood outside the fence on its 3 um margins in signoff_r8,
+# and their enable paths from the metadata port ran up to the channel
+# above the fence and back: 50 of the 63 setup misses at SS, worst
+# -25.7 ps (runs/top_agent_r1.rst).
+set agent_names [dict create]
+foreach inst $agent_registers {
+  dict set agent_names [$inst getName] 1
+}
+set agent_gates {}
+foreach inst [$block getInsts] {
+  if { ![string match {ICG*} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gclk [$inst findITerm GCLK]
+  if { $gclk eq "NULL" || [$gclk getNet] eq "NULL" } {
+    continue
+  }
+  set loads 0
+  set inside 1
+  foreach load [[$gclk getNet] getITerms] {
+    if { $load eq $gclk } {
+      continue
+    }
+    incr loads
+    if { ![dict exists $agent_names [[$load getInst] getName]] } {
+      set inside 0
+    }
+  }
+  if { $inside && $loads > 0 } {
+    lappend agent_gates $inst
+  }
+}
+utl::info FLW 935 "macros: [llength $agent_gates] clock gates drive only the agent's registers"
+set agent_logic [exclusive_cone [concat $agent_registers $agent_gates]]
+utl::info FLW 934 "macros: [llength $agent_logic] gates feed only the agent's registers and clock gates"
+set agent_members [concat $agent_registers $agent_gates $agent_logic]
+
+# The fence takes the spine's width less 3 um a side and the height that
+# holds its cells at AGENT_UTIL from its south edge up, so the decode nets
+# of the agent span no more than its content needs. At the whole height
+# to the channel (143 um) it stood at 38.5% and its 41-load decode nets
+# reached their loads over chains of BUFx24 wire buffers (signoff_r8).
+set agent_util 0.55
+set agent_area 0.0
+foreach inst $agent_members {
+  set master [$inst getMaster]
+  set agent_area [expr {$agent_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set agent_x1 [expr {$spine_x1 + 3.0}]
+set agent_x2 [expr {$spine_x2 - 3.0}]
 set split_y [ord::dbu_to_microns [[[$block findInst u_slice3] getBBox] yMax]]
-fence u_agent [list [expr {$spine_x1 + 3.0}] 41.0 [expr {$spine_x2 - 3.0}] [expr {$split_y - 6.0}]] \
-  {} [concat $agent_registers $agent_logic]
+set agent_y2 [expr {min($split_y - 6.0, 41.0 + $agent_area / $agent_util / ($agent_x2 - $agent_x1))}]
+utl::info FLW 936 "macros: agent cells [format %.1f $agent_area] um2, fence top at [format %.2f $agent_y2] um"
+fence u_agent [list $agent_x1 41.0 $agent_x2 $agent_y2] {} $agent_members
 
 # The register path sits under its north edge pins. Its fence leaves 6 um
 # of spine free on each side for the tie cells and row logic at the
