@@ -19,6 +19,7 @@ help:
 	@echo "sim          build the testbench and run every test (own Verilator build)"
 	@echo "sim-powerup  the workload from random register start states, assertions on"
 	@echo "r2-mutant    the workload on a copy whose sweep writes nothing, which must fail"
+	@echo "mutant-proofs  port equivalence of the range unit with top mutant 8, and its failing control"
 	@echo "slice-*      flow stages of flc_slice (synth, floorplan, gp, place, ...)"
 	@echo "top-*        flow stages of flc_top"
 	@echo "views        hand-off GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, in build/views"
@@ -97,6 +98,30 @@ r2-mutant:
 	  grep -m1 "^BENCH FAIL" $(R2_DIR)/workload.log; echo "r2-mutant: fails without the sweep's writes"; \
 	else echo "r2-mutant: FAIL, the workload did not stop on a write-back without the sweep's writes"; exit 1; fi
 
+# Mutant 8 of the top's draw inverts the FP32 all-ones comparison of lane 9
+# in the range unit, which the verification plan, section 7.1, argues
+# reaches no register. The unit with that comparison inverted is proven
+# equal to the RTL at its ports and registers (Yosys equiv_make,
+# equiv_simple and equiv_induct). The same proof on lane 3, whose
+# comparison is used, must fail, or the proof shows nothing.
+MUTANT_DIR = build/mutant_proofs
+RANGE_COMPARE = all_ones = (beat_data\[32\*(k%8)+23 +: 8\] == 8'hFF);
+range_mutant = sed "s/$(RANGE_COMPARE)/all_ones = (k == $(1)) ? !(beat_data[32*(k%8)+23 +: 8] == 8'hFF) : (beat_data[32*(k%8)+23 +: 8] == 8'hFF);/"
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	mkdir -p $(MUTANT_DIR)
+	$(call range_mutant,9) rtl/flc_range_unit.sv > $(MUTANT_DIR)/flc_range_unit.sv
+	! cmp -s rtl/flc_range_unit.sv $(MUTANT_DIR)/flc_range_unit.sv
+	yosys -q -l $(MUTANT_DIR)/lane9.log tests/equiv/range_unit.ys > /dev/null
+	@grep -q "Equivalence successfully proven" $(MUTANT_DIR)/lane9.log && echo "mutant-proofs: lane 9 proven equal"
+	$(call range_mutant,3) rtl/flc_range_unit.sv > $(MUTANT_DIR)/flc_range_unit.sv
+	! cmp -s rtl/flc_range_unit.sv $(MUTANT_DIR)/flc_range_unit.sv
+	@if yosys -q -l $(MUTANT_DIR)/lane3.log tests/equiv/range_unit.ys > /dev/null 2>&1; then \
+	  echo "mutant-proofs: FAIL, the control on lane 3 was proven equal"; exit 1; fi
+	@grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(MUTANT_DIR)/lane3.log \
+	  && echo "mutant-proofs: the control on lane 3 is not equal, as it must be"
+
 # ---------------------------------------------------------------- own checks
 .PHONY: scan-shift scan-shift-top fourstate
 scan-shift:
@@ -128,7 +153,7 @@ ir-sources:
 # The bench and mutants (four threads) run beside the slice flow (eight).
 .PHONY: ci ci-bench ci-layout
 ci:
-	$(MAKE) -j2 ci-bench ci-layout
+	$(MAKE) -j3 ci-bench ci-layout mutant-proofs
 
 ci-bench:
 	signoff run signoff/flc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench

@@ -372,6 +372,21 @@ the FP16 comparison, which the mutant does not touch. The inverted comparison
 therefore reaches no register in any cycle, and the mutant is equivalent at
 every output.
 
+``make mutant-proofs`` (also part of ``make ci``) checks this at the ports
+of the unit. It writes a copy of ``flc_range_unit.sv`` whose FP32
+comparison is inverted for lane 9 alone, and Yosys's ``equiv_make``,
+``equiv_simple`` and ``equiv_induct`` prove all 545 matched signals of the
+copy equal to the RTL, the unit's outputs and registers among them. The
+same proof on lane 3, whose comparison is used, fails on
+``lane_special[3]``, as it must. The copy is made from the RTL source, so
+it stands for the drawn mutant, which sign-off makes in the synthesized
+netlist; the netlist mutant itself was not proven. Sign-off's own proof
+for the drawn mutant (its ``proofs`` folder, run under a 20 s CPU limit)
+left an empty log in ``signoff_r8``, and its verdict there is "survived".
+Mutant 94 and the slice's survivors (sections 7.4 to 7.6)
+change a unit's outputs and are equivalent only at the block's ports, so
+no unit-level proof applies to them; they stay argued.
+
 7.2 Fill ingress, mutant 94
 ---------------------------
 
