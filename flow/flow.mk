@@ -59,6 +59,9 @@ TOP_ECO_SPLIT_MARGIN   ?= 5
 # the H-tree's rule wires (flow/scripts/ndr_guard.tcl); signoff_r8's top
 # had one M7 marker where round 1 routed a net 0.064 um from a feed's jog.
 TOP_ECO_NDR_GUARD      ?= M6 M7
+# hold cells on paths within the setup margin made as small as their hold
+# margin allows, after each round's repair (flc_shrink_hold_cells)
+TOP_ECO_SHRINK_HOLD    ?= 1
 
 # $(call eco_repair,flow,results folder,from variant,variant,setup margin,hold margin,tag)
 # One round: extraction of the routed database, repair, incremental route.
@@ -209,6 +212,7 @@ top-eco: export FLC_SETUP_REPAIR_ARGS = $(TOP_ECO_SETUP_ARGS)
 top-eco: export ECO_SLEW_MARGIN = $(TOP_ECO_SLEW_MARGIN)
 top-eco: export ECO_SPLIT_MARGIN = $(TOP_ECO_SPLIT_MARGIN)
 top-eco: export ECO_NDR_GUARD = $(TOP_ECO_NDR_GUARD)
+top-eco: export ECO_SHRINK_HOLD = $(TOP_ECO_SHRINK_HOLD)
 top-eco:
 	$(call eco_route,$(TOP_FLOW),build/flc_top/results/asap7/flc_top,$(TOP_ECO_FROM),$(TOP_ECO_VARIANT),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
 
@@ -217,6 +221,7 @@ top-eco-round: export FLC_SETUP_REPAIR_ARGS = $(TOP_ECO_SETUP_ARGS)
 top-eco-round: export ECO_SLEW_MARGIN = $(TOP_ECO_SLEW_MARGIN)
 top-eco-round: export ECO_SPLIT_MARGIN = $(TOP_ECO_SPLIT_MARGIN)
 top-eco-round: export ECO_NDR_GUARD = $(TOP_ECO_NDR_GUARD)
+top-eco-round: export ECO_SHRINK_HOLD = $(TOP_ECO_SHRINK_HOLD)
 top-eco-round:
 	$(call eco_repair,$(TOP_FLOW),build/flc_top/results/asap7/flc_top,base,base,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_TAG))
 

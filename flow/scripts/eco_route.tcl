@@ -181,6 +181,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 
+# A level may swap the hold cells on setup-critical paths to the smallest
+# size that keeps its hold margin (ECO_SHRINK_HOLD=1; hold_repair.tcl):
+# the repairs above judge changed nets on placement estimates, and the
+# top's first round left 16 agent registers at -45.2 ps behind an HB4xp67
+# of the tree stage with 109.6 ps of hold slack (runs/top_agent_r1.rst).
+if { [info exists ::env(ECO_SHRINK_HOLD)] && $::env(ECO_SHRINK_HOLD) eq "1" } {
+  flc_shrink_hold_cells $::env(SETUP_SLACK_MARGIN)
+}
+
 report_eco_timing "after repair"
 
 # ---------------------------------------------------------------- placement

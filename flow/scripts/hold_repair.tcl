@@ -60,3 +60,49 @@ proc flc_buffer_input_ports {} {
     }
   }
 }
+
+# A hold cell on a path within setup_window ps of failing setup is swapped
+# to the smallest hold cell that keeps the hold slack at its output at
+# HOLD_SLACK_MARGIN. A smaller hold cell fits the larger one's site. At the
+# top's tree stage an HB4xp67 at a metadata input (65 ps at FF, 156 ps at
+# SS) failed setup at 15 agent registers once legalized; in a routed ECO
+# round an HB4xp67 that the tree stage put at meta_rsp_data[36] gave
+# 184 ps at SS and 109.6 ps of hold slack at FF, and the wire buffer that
+# round 1's slew repair added behind it took 16 agent registers to -45.2 ps
+# of setup (runs/top_agent_r1.rst).
+proc flc_shrink_hold_cells { setup_window } {
+  set block [ord::get_db_block]
+  set hold_cells {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $setup_window] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if { [string match HB* [get_property $cell ref_name]] } {
+        dict set hold_cells [get_full_name $cell] 1
+      }
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $hold_cells] {
+    set inst     [$block findInst $name]
+    set original [$inst getMaster]
+    foreach size {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+      set master [[ord::get_db] findMaster $size]
+      if { $master eq $original } {
+        break
+      }
+      $inst swapMaster $master
+      if { [get_property [get_pins $name/Y] slack_min] >= $::env(HOLD_SLACK_MARGIN) } {
+        incr swapped
+        break
+      }
+      $inst swapMaster $original
+    }
+  }
+  utl::info FLW 964 "hold repair: $swapped of [dict size $hold_cells] hold cells on setup-critical paths made smaller"
+  return $swapped
+}

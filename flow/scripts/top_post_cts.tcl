@@ -251,41 +251,9 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------- hold cells on setup paths
 # The resizer fixed a few ps of hold on a metadata input with an HB4xp67
 # (65 ps at FF, 156 ps at SS), which then failed setup at 15 agent
-# registers once the cells were legalized. A hold cell on a path within
-# 20 ps of failing setup is swapped to the smallest hold cell that keeps
-# its hold slack at the margin. A smaller cell fits the larger one's site,
-# so this follows the last legalization.
-set hold_cells {}
-foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 20] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if { [get_property $pin direction] ne "output" } {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if { [string match HB* [get_property $cell ref_name]] } {
-      dict set hold_cells [get_full_name $cell] 1
-    }
-  }
-}
-set swapped 0
-foreach name [dict keys $hold_cells] {
-  set inst     [$block findInst $name]
-  set original [$inst getMaster]
-  foreach size {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
-    set master [[ord::get_db] findMaster $size]
-    if { $master eq $original } {
-      break
-    }
-    $inst swapMaster $master
-    if { [get_property [get_pins $name/Y] slack_min] >= $::env(HOLD_SLACK_MARGIN) } {
-      incr swapped
-      break
-    }
-    $inst swapMaster $original
-  }
-}
-utl::info FLW 964 "hold repair: $swapped of [dict size $hold_cells] hold cells on setup-critical paths made smaller"
+# registers once the cells were legalized (flc_shrink_hold_cells in
+# hold_repair.tcl, within 20 ps of failing setup).
+flc_shrink_hold_cells 20
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- report
