@@ -506,10 +506,17 @@ north and south edges. The metadata port's 120 request pins and 71 response
 pins lie west and east of ``bus_out`` at a 0.192 um pitch.
 
 The agent is fenced in the spine beside slices 3 and 7, from 41 um above the
-south edge to 6 um below the channel between rows 3 and 4. The chain pins of
+south edge, 27.5 um wide (the spine less 3 um a side). The chain pins of
 slices 3 and 7 lie on their south edges, 77 to 116 um and 290 to 329 um from
 the west edge, and their 324 wires reach the agent through the south strip.
-The agent takes about 1,420 um2 of cells, 36% of its 3,930 um2 fence. In the
+The fence holds the agent's registers, its 51 clock gates and every gate
+that feeds only them, about 1,450 um2 of cells, and its height follows
+that content at 55%: it ends 136 um above the south edge
+(``runs/top_agent_r1.rst``). Up to ``signoff_r8`` it reached 6 um below the
+channel between rows 3 and 4 at 38.5%, without the clock gates, which then
+stood on its margins with their enable logic, and the agent's enable and
+decode paths ran the fence's 143 um height and missed setup by up to
+26.6 ps in that run. In the
 spine the bus takes 544 of about 1,700 vertical tracks after the router's
 25% derating (M3, M5 and M7), which leaves the agent more than 1,100. The
 south strip is 12 um deep below the partitions. Fenced there as a band

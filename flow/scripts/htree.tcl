@@ -276,6 +276,22 @@ proc group_centre {sinks} {
   return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
+# No two leaf drivers may stand on one spot: the tree builder dropped one
+# of two clock gates that group_centre had put at the same point, and left
+# its clock pin unconnected (_19574_ and _19576_ in the agent's fence,
+# runs/top_agent_r1.rst). A driver whose spot is taken moves one site east
+# until it is free; the legalizer places it later in any case.
+set ::flc_leaf_spots [dict create]
+proc free_spot {location} {
+  lassign $location x y
+  set step [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  while { [dict exists $::flc_leaf_spots "$x,$y"] } {
+    incr x $step
+  }
+  dict set ::flc_leaf_spots "$x,$y" 1
+  return [list $x $y]
+}
+
 set leaf_inputs {}
 set ungated {}
 set gate_count 0
@@ -289,7 +305,7 @@ foreach iterm $top_sinks {
   set sinks [lmap sink [$gated_net getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
   set groups [split_by_location $sinks $group_limit $group_reach]
   $gate swapMaster $gate_master
-  $gate setLocation {*}[group_centre [lindex $groups 0]]
+  $gate setLocation {*}[free_spot [group_centre [lindex $groups 0]]]
   lappend leaf_inputs $iterm
 
   set index 0
@@ -303,7 +319,7 @@ foreach iterm $top_sinks {
     }
     [$clone findITerm GCLK] connect $net
     move_pins $group $net
-    $clone setLocation {*}[group_centre $group]
+    $clone setLocation {*}[free_spot [group_centre $group]]
     $clone setPlacementStatus PLACED
     lappend leaf_inputs [$clone findITerm CLK]
   }
@@ -317,7 +333,7 @@ foreach group [split_by_location $ungated $group_limit $group_reach] {
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   move_pins $group $net
-  $driver setLocation {*}[group_centre $group]
+  $driver setLocation {*}[free_spot [group_centre $group]]
   $driver setPlacementStatus PLACED
   lappend leaf_inputs [$driver findITerm A]
   incr index

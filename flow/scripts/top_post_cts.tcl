@@ -3,6 +3,31 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- leaf drivers
+# Every clock gate and leaf driver that htree.tcl hung on a band must still
+# take a clock after the tree builder: it once left a gate's clock pin
+# unconnected, and 14 agent registers went without a clock into sign-off
+# (runs/top_agent_r1.rst). The stage stops on such a pin.
+set unclocked {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match ICG* $master] } {
+    set pin [$inst findITerm CLK]
+  } elseif { [string match clkdrv_top_* [$inst getName]] } {
+    set pin [$inst findITerm A]
+  } else {
+    continue
+  }
+  if { [$pin getNet] eq "NULL" } {
+    lappend unclocked [$inst getName]
+  }
+}
+if { [llength $unclocked] > 0 } {
+  utl::error FLW 1016 "top_post_cts: [llength $unclocked] leaf drivers without a clock: [join [lrange $unclocked 0 9] {, }]"
+}
+utl::info FLW 1017 "top_post_cts: every clock gate and leaf driver takes a clock"
+
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- balance
