@@ -161,3 +161,64 @@ exactly the marker's box::
 
 In ``top_agent_r1`` round 1 placed 162 keep-outs and ended with 0
 violations.
+
+6 top_agent_r2: both ECO rounds again, and its sign-off run
+===========================================================
+
+Rounds 1 and 2 ran again with the keep-outs and the hold-cell step on
+``top_agent_r1``'s routed database (same input, same figures before
+repair). Round 1 shrank 6 of 12 hold cells within the 20 ps window and
+ended with 0 routing violations; its routed result read setup -5.25 ps
+(TNS -29.69 ps) and hold -4.33 ps, against -45.19 ps and -4.32 ps without
+the step. Round 2 shrank 56 of 115, ended its session at setup +1.72 ps and
+hold -4.33 ps, and its router went from 2 violations to 0 in 34
+iterations.
+
+``signoff run signoff/flc_top.toml`` on the result (49 min) ended
+``SIGNOFF FAIL flc_top (not signed off): 18 passed``:
+
+=============================  ====================  ======================
+Figure                         signoff_r8            top_agent_r2
+=============================  ====================  ======================
+Setup, func SS                 -26.6 ps, 63 ends     +1.5 ps
+                                                     (``evict_out_ready[7]``)
+Hold, func FF                  +5.5 ps               -4.7 ps on 4 ends
+                                                     (``evict_out_ready[0..3]``)
+Routing markers                1 (M7)                0
+DRC (deck)                     pass                  pass
+Cell area                      4,821.1 um2           4,583.3 um2
+Wire length                    877,656 um            842,664 um
+Clock skew (sign-off figure)   62.0 ps               45.0 ps
+Port skew (sign-off figure)    33.8 ps               25.3 ps
+=============================  ====================  ======================
+
+The routing check asked for the pending row ``flc_top:routing`` to be
+removed, since nothing fails under it.
+
+The run also failed structure, crossings, equivalence with the synthesized
+netlist and with the RTL, the gate-level runs, power and IR, and the
+constrained-endpoint check, all on one cause: clock gate ``_19574_`` had no
+net on its clock pin, so 14 agent registers (``u_agent.entry_addr[2][*]``)
+took no clock, and the gate-level workload failed in the metadata pipes
+of the slices. The record check failed on figures that differ from the
+recorded ones of ``signoff_r8``, as a changed design must.
+
+7 The unclocked gate
+====================
+
+Replaying the tree stage on ``top_agent_r1``'s placed database showed the
+pin connected after ``htree.tcl`` (to ``htree_top_south_out``) and
+unconnected after ``clock_tree_synthesis``. ``htree.tcl`` puts each clock
+gate at the centre of the registers it drives, and ``_19574_`` and
+``_19576_`` got the same point (198.789, 69.872 um); the tree builder then
+left one of the two sinks without a net. In the wider fence of
+``signoff_r8`` no two drivers shared a point. Two fixes
+(``flow/scripts/htree.tcl``, ``flow/scripts/top_post_cts.tcl``):
+
+- every leaf driver takes a point of its own, one site east of a taken
+  one (508 distinct points on the same database, and ``_19574_`` on
+  ``clknet_leaf_25_htree_top_south_out`` after the tree builder);
+- the tree stage stops (FLW-1016) if any clock gate or leaf driver has no
+  net on its clock pin. The check stops on ``top_agent_r1``'s tree-stage
+  database (``1 leaf drivers without a clock: _19574_``) and passes on
+  ``signoff_r8``'s.
