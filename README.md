@@ -134,12 +134,20 @@ setup (-26.6 against -25.1 ps, 63 endpoints against 47) and on routing
 before), so it is not released on them (`runs/signoff_r8.rst`, section 6).
 Still open: flat insertion delay, skew and flat setup and hold.
 
-The fixes that this run points to, none of them built yet: a buffer tree
-for the agent's high-fanout decode nets before routing, since the routed
-ECO's load split took their slew under the limit but added a stage on the
-worst setup path; and signal runs kept off M7 beside the band feeds in the
-spine. The next release run is `make signoff` and `make views` from a
-clean clone of main.
+The run's two regressions were traced to their causes afterwards
+(`runs/top_agent_r1.rst`). The agent's clock gates and their enable logic
+stood outside its fence, which spread its 38.5% of cells over 143 um of
+the spine; the fence now takes the gates and follows its content at 55%.
+The M7 marker is a spacing the router did not see between an ECO net and
+an H-tree jog; the ECO's detailed route now keeps out of that spacing
+beside every rule wire. Each ECO round also shrinks hold cells on
+setup-critical paths. Scratch top builds on `signoff_r8`'s slice views
+(`top_agent_r1`, `top_agent_r2`) took the top's setup to +1.5 ps at SS with
+no routing marker, left hold at -4.7 ps at FF on four L2 inputs of the
+west slices, and showed one clock gate left unconnected by the tree
+builder, now fixed and checked at the tree stage. None of this has been
+through `make signoff` yet. The next release run is `make signoff` and
+`make views` from a clean clone of main.
 
 ## State
 
