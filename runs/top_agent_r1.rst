@@ -222,3 +222,32 @@ left one of the two sinks without a net. In the wider fence of
   net on its clock pin. The check stops on ``top_agent_r1``'s tree-stage
   database (``1 leaf drivers without a clock: _19574_``) and passes on
   ``signoff_r8``'s.
+
+8 top_agent_r3: the tree stage again, and the keep-outs set aside
+=================================================================
+
+The top flow ran again from ``top_agent_r1``'s placed database with the
+fixes of section 7 (``51d2842``). At the tree stage every clock gate and
+leaf driver took a clock (FLW-1017); setup read +25.26 ps and hold
+-14.36 ps after repair, and global routing ended with 65 overflowing edges
+on M6, as in ``top_agent_r1``. The routed database read setup -4.51 ps and
+hold -5.63 ps before the ECO.
+
+Round 1 (with the keep-outs) shrank 5 of 10 hold cells and ended its
+session at setup +9.44 ps and hold -0.03 ps, but its router stopped at 132
+violations, mostly on M2 and M3 at pins, as round 1 of ``signoff_r8`` had
+stopped at 171. Round 2 read its result at setup -21.02 ps and hold
++2.31 ps and repaired to +10.97 and +3.69 ps, and then its router stopped
+on an open net::
+
+  INSTTERM: (INST/CELL/TERM/NET) htree_tap_4 BUFx24_ASAP7_75t_L Y htree_tap_4_out
+  [ERROR DRT-0206] checkConnectivity error.
+
+The open end is the via stack at the tap buffer's output (308.94, 570.06
+um), where the tap net meets its M7 run up to slice 4. The tap nets carry
+the H-tree's rule, so the keep-outs of round 2 stood beside their own
+wires and beside the half net on the same column line; a tap net that the
+router rips up and routes again may then find its pin's via stack against
+a keep-out. This was not proven. The keep-outs are therefore off by
+default (``TOP_ECO_NDR_GUARD`` empty); round 2 ran again without them on
+the same input.
