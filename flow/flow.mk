@@ -58,10 +58,13 @@ TOP_ECO_SPLIT_MARGIN   ?= 5
 # Layers on which the ECO's detailed route keeps out of the spacing beside
 # the H-tree's rule wires (flow/scripts/ndr_guard.tcl); signoff_r8's top
 # had one M7 marker where round 1 routed a net 0.064 um from a feed's jog.
-# Off: in top_agent_r3 the router stopped on an open H-tree tap net
-# (DRT-0206 on htree_tap_4_out at its buffer's via stack) in round 2 with
-# the keep-outs in place (runs/top_agent_r1.rst), so they are set only by
-# hand, as TOP_ECO_NDR_GUARD="M6 M7", until that is understood.
+# Off: in top_agent_r3 the keep-outs of one rule wire stood within the
+# spacing of the rule wires beside it in the split channel of tap 4, round
+# 1's router ended with markers between keep-outs and htree_east_north_out
+# and htree_feed_middle_out, and round 2, with or without keep-outs, then
+# stopped on an open htree_tap_4_out (DRT-0206; runs/top_agent_r1.rst).
+# They are set only by hand, as TOP_ECO_NDR_GUARD="M6 M7", until strips
+# that come near another rule wire are left out.
 TOP_ECO_NDR_GUARD      ?=
 # hold cells on paths within the setup margin made as small as their hold
 # margin allows, after each round's repair (flc_shrink_hold_cells)

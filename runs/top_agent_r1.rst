@@ -244,10 +244,19 @@ on an open net::
   [ERROR DRT-0206] checkConnectivity error.
 
 The open end is the via stack at the tap buffer's output (308.94, 570.06
-um), where the tap net meets its M7 run up to slice 4. The tap nets carry
-the H-tree's rule, so the keep-outs of round 2 stood beside their own
-wires and beside the half net on the same column line; a tap net that the
-router rips up and routes again may then find its pin's via stack against
-a keep-out. This was not proven. The keep-outs are therefore off by
-default (``TOP_ECO_NDR_GUARD`` empty); round 2 ran again without them on
-the same input.
+um), where the tap net meets its M7 run up to slice 4. Round 2 ran again
+on the same input without keep-outs and stopped on the same open net, so
+the damage came with round 1's result. Round 1's marker report has two
+markers in that channel between a keep-out and a rule wire::
+
+  Metal Spacing  srcs: obstruction: net:htree_east_north_out  (308.604, 565.344) - (308.736, 565.376) M6
+  Metal Spacing  srcs: obstruction: net:htree_feed_middle_out (308.604, 565.216) - (308.736, 565.248) M6
+
+The feed buffer of the middle band stands beside tap 4's buffer there, so
+the keep-outs of one rule wire came within the spacing of the next; the
+router then moved rule wires of that channel and left the tap net in a
+state that round 2 could not route. In ``top_agent_r2`` (another tree
+stage) round 1 ended with no marker. The keep-outs are therefore off by
+default (``TOP_ECO_NDR_GUARD`` empty) until strips that come near another
+rule wire are left out, and the ECO rounds ran a third time from the same
+routed database without them.

@@ -141,8 +141,9 @@ the spine; the fence now takes the gates and follows its content at 55%.
 The M7 marker is a spacing the router did not see between an ECO net and
 an H-tree jog. Keep-outs beside every rule wire during the ECO's route
 (`flow/scripts/ndr_guard.tcl`) cleared it in one scratch build, but in the
-next the router stopped on an open H-tree tap net with them in place, so
-they are off by default and the marker's class stays open. Each ECO round
+next they stood within the spacing of a neighbouring H-tree wire and the
+following round stopped on an open tap net, so they are off by default
+and the marker's class stays open. Each ECO round
 now shrinks hold cells on setup-critical paths. Scratch top builds on `signoff_r8`'s slice views
 (`top_agent_r1`, `top_agent_r2`) took the top's setup to +1.5 ps at SS with
 no routing marker, left hold at -4.7 ps at FF on four L2 inputs of the
