@@ -253,9 +253,9 @@ markers in that channel between a keep-out and a rule wire::
   Metal Spacing  srcs: obstruction: net:htree_feed_middle_out (308.604, 565.216) - (308.736, 565.248) M6
 
 The feed buffer of the middle band stands beside tap 4's buffer there, so
-the keep-outs of one rule wire came within the spacing of the next; the
-router then moved rule wires of that channel and left the tap net in a
-state that round 2 could not route. In ``top_agent_r2`` (another tree
+the keep-outs of one rule wire came within the spacing of the next. How
+round 2's router came to open the tap net from what round 1 left there was
+not traced. In ``top_agent_r2`` (another tree
 stage) round 1 ended with no marker. The keep-outs are therefore off by
 default (``TOP_ECO_NDR_GUARD`` empty) until strips that come near another
 rule wire are left out, and the ECO rounds ran a third time from the same
