@@ -193,7 +193,8 @@ Port skew (sign-off figure)    33.8 ps               25.3 ps
 =============================  ====================  ======================
 
 The routing check asked for the pending row ``flc_top:routing`` to be
-removed, since nothing fails under it.
+removed, since nothing fails under it. The timing figures leave out the
+paths of the 14 unclocked registers named below.
 
 The run also failed structure, crossings, equivalence with the synthesized
 netlist and with the RTL, the gate-level runs, power and IR, and the

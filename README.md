@@ -143,14 +143,17 @@ an H-tree jog. Keep-outs beside every rule wire during the ECO's route
 (`flow/scripts/ndr_guard.tcl`) cleared it in one scratch build, but in the
 next they stood within the spacing of a neighbouring H-tree wire and the
 following round stopped on an open tap net, so they are off by default
-and the marker's class stays open. Each ECO round
-now shrinks hold cells on setup-critical paths. Scratch top builds on `signoff_r8`'s slice views
-(`top_agent_r1`, `top_agent_r2`) took the top's setup to +1.5 ps at SS with
-no routing marker, left hold at -4.7 ps at FF on four L2 inputs of the
-west slices, and showed one clock gate left unconnected by the tree
-builder, now fixed and checked at the tree stage. None of this has been
-through `make signoff` yet. The next release run is `make signoff` and
-`make views` from a clean clone of main.
+and the marker's class stays open. Each ECO round now shrinks hold cells
+on setup-critical paths. A scratch top build on `signoff_r8`'s slice views
+(`top_agent_r2`) read setup +1.5 ps at SS, no routing marker and hold
+-4.7 ps at FF on four L2 inputs of the west slices, but with one clock
+gate left unconnected by the tree builder, so 14 agent registers took no
+clock and their paths were not timed; the tree stage now gives every leaf
+driver a point of its own and stops on an unclocked one (`top_agent_r3`
+passes that check). The hold miss sits in a window of about 10 ps on the
+L2 inputs, set by the taps' spread (up to 17.4 ps in `signoff_r8`). None
+of this has been through `make signoff` yet. The next release run is `make
+signoff` and `make views` from a clean clone of main.
 
 ## State
 
