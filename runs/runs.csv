@@ -96,3 +96,4 @@ signoff_r8,flc_top,signoff,-26.62,-739,5.51,64,1,4821.1,"same run: 25 pass; slew
 top_agent_r1,flc_top,cts,25.36,0,-14.66,65,,,"scratch top build on signoff_r8's slice views from the floorplan, with the agent's fence taking its clock gates and enable logic at 55% (y 41 to 136 um): tree-stage setup +25.36 ps against -7.98, hold -14.66 ps at an L2 input of a west slice; routed database before the ECO: no setup miss, hold -7.07 ps; round 1's routed result -45.19 ps at 20 agent registers behind a tree-stage HB4xp67 on meta_rsp_data[36] (runs/top_agent_r1.rst)"
 top_agent_r2,flc_top,signoff,1.49,0,-4.69,65,0,4583.3,"top_agent_r1's route, both ECO rounds again with hold cells shrunk on setup-critical paths and keep-outs beside the H-tree's rule wires: setup +1.5 ps at SS, hold -4.7 ps at FF on evict_out_ready[0..3], no routing marker, DRC pass; SIGNOFF FAIL (18 passed) with 14 agent registers unclocked, since the tree builder dropped clock gate _19574_, which shared a point with _19576_ (runs/top_agent_r1.rst)"
 top_agent_r3,flc_top,cts,25.26,0,-14.36,65,,,"top flow again from top_agent_r1's placed database with leaf drivers on distinct points: every clock gate and leaf driver clocked after the tree builder (FLW-1017); routed database before the ECO setup -4.51 ps, hold -5.63 ps; with ECO keep-outs round 1 ended at 132 router markers, two of them keep-outs against neighbouring H-tree wires, and round 2 stopped on an open htree_tap_4_out (DRT-0206), so the keep-outs are off by default (runs/top_agent_r1.rst)"
+top_agent_r3b,flc_top,signoff-partial,9.77,0,0.39,65,,,"top_agent_r3's route with both ECO rounds again without keep-outs (round 1 123 markers on M2 to M5, round 2 0); signoff run --only structure,crossings,constrained,slack,routing,electrical,equiv,rtl: structure, crossings, equiv, rtl, electrical pass, every setup and hold item passes (func SS +9.8 ps, FF hold +0.4 ps), no routing marker; DRC, LVS, gate-level, power, IR and flat timing not run (runs/top_agent_r1.rst, section 9)"

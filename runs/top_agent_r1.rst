@@ -261,3 +261,29 @@ stage) round 1 ended with no marker. The keep-outs are therefore off by
 default (``TOP_ECO_NDR_GUARD`` empty) until strips that come near another
 rule wire are left out, and the ECO rounds ran a third time from the same
 routed database without them.
+
+9 top_agent_r3 without keep-outs, and a partial sign-off run
+============================================================
+
+Both ECO rounds ran a third time from ``top_agent_r3``'s routed database,
+without keep-outs. Round 1 shrank 5 of 10 hold cells and ended with 123
+router markers, none on a rule wire, all on M2 to M5 and their vias (as
+round 1 of ``signoff_r8`` had ended at 171). Round 2 read its result at
+setup -24.89 ps (TNS -45.04 ps) and hold +0.45 ps, ended its session at
++11.52 and +0.51 ps, and its router ended with 0 markers in 4 iterations.
+
+``signoff run -j 14 signoff/flc_top.toml --only
+structure,crossings,constrained,slack,routing,electrical,equiv,rtl`` on
+the result (a partial run, so no sign-off; DRC, LVS, the gate-level runs,
+power and IR were not run on this build):
+
+- structure, crossings, equivalence with the synthesized netlist and with
+  the RTL, and electrical pass: every register is clocked.
+- slack: every setup and hold item passes; the only failing item asks for
+  the pending row ``flc_top:slack`` to be removed. Worst func setup
+  +9.8 ps at SS (``evict_out_ready[6]`` into slice 6), worst func hold
+  +0.4 ps at FF (``evict_out_ready[1]`` into slice 1).
+- routing: no marker; the only failing item asks for the pending row
+  ``flc_top:routing`` to be removed.
+
+Flat timing, insertion delay and skew were not run on this build.

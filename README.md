@@ -149,10 +149,14 @@ on setup-critical paths. A scratch top build on `signoff_r8`'s slice views
 -4.7 ps at FF on four L2 inputs of the west slices, but with one clock
 gate left unconnected by the tree builder, so 14 agent registers took no
 clock and their paths were not timed; the tree stage now gives every leaf
-driver a point of its own and stops on an unclocked one (`top_agent_r3`
-passes that check). The hold miss sits in a window of about 10 ps on the
-L2 inputs, set by the taps' spread (up to 17.4 ps in `signoff_r8`). None
-of this has been through `make signoff` yet. The next release run is `make
+driver a point of its own and stops on an unclocked one. The next
+scratch build with that fix (`top_agent_r3`, ECO without keep-outs) read,
+in a partial sign-off run of structure, crossings, equivalence, RTL,
+electrical, slack and routing, every register clocked, setup +9.8 ps at
+SS, hold +0.4 ps at FF and no routing marker; DRC, LVS, gate-level runs,
+power, IR and flat timing were not run on it. The L2 inputs' timing sits
+in a window of about 10 ps, set by the taps' spread (up to 17.4 ps in
+`signoff_r8`). None of this has been through `make signoff` yet. The next release run is `make
 signoff` and `make views` from a clean clone of main.
 
 ## State
