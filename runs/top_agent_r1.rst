@@ -286,4 +286,7 @@ power and IR were not run on this build):
 - routing: no marker; the only failing item asks for the pending row
   ``flc_top:routing`` to be removed.
 
+- constrained: the check had not finished when this record was written,
+  so its result is not known here.
+
 Flat timing, insertion delay and skew were not run on this build.
