@@ -288,3 +288,32 @@ are now in the specification and the RTL. Each counterexample is kept in
      - Mutant ``no_wb_first`` fails without fix
        (``murphi_writeback_first.txt``). Bench: random same-set traffic in
        ``+test=fill_written`` only, no directed case.
+
+4 Changes to the plan from closure runs
+=======================================
+
+Closure runs showed one fix of the plan review that does not hold once
+routed. The change is below. It was judged at the tree stage, and its
+status says what has been run.
+
+.. list-table:: Plan changes
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - Id
+     - Sev.
+     - Failing case
+     - Fix
+     - Status and cover
+   * - C1
+     - High
+     - R11's budget assumes LVT clock buffers. Routed and extracted, the
+       LVT H-tree brings the taps in at 345.3 to 362.7 ps, and the slices'
+       latest registers 260.0 ps after their tap, so the latest pin is
+       622.8 ps against 595 ps before the top's own registers are counted
+       (``signoff_r8``, ``runs/top_tap_estimate_r1.rst``).
+     - The H-tree and the top's own clock gates, leaf drivers and subtree
+       buffers are SLVT. The slice's tree stays LVT. SLVT stays under its
+       28% share at each level.
+     - Open. At the tree stage the taps come 47 ps earlier. No routed
+       build, flat timing or SLVT share has been run with the change.

@@ -566,7 +566,9 @@ partitions to the channels between rows 1 and 2 and between rows 3 and 4,
 where it splits to the eight partition centres. No buffer stands over a
 partition. The tree's nets have double width and spacing, and over the
 partitions they are the only wires on M7, since the bus stays in the spine.
-Clock buffers are LVT.
+The slice's clock buffers are LVT. The H-tree's buffers and the top's own
+clock gates, leaf drivers and subtree buffers are SLVT, since in LVT the
+routed taps left no room for the slice's tree under 595 ps (section 12.3).
 
 Each slice builds its own tree from its clock pin on M6 at its centre. The
 top's own registers hang on a subtree balanced to the mean arrival at the
@@ -771,8 +773,23 @@ where the band stands nearer its target without it. Judged at global route
 on ``signoff_r6``'s placement, the bands come 24 to 36 ps nearer the taps
 and the latest top register moves from 681.6 to 649.3 ps; carried over
 to a routed tree, that is about 620 ps, still over the limit, and the south
-band's own spread of 65 ps is the next cause. No routed build has this
-change yet.
+band's own spread of 65 ps is the next cause.
+
+Flat timing of ``signoff_r8`` placed the slices' pins at 530.0 to 622.8 ps
+(184.8 to 260.0 ps after their taps) and the top's registers at 569.8 to
+639.3 ps, 21.7 ps after the slices' mean (``top_tap_estimate_r1``). Three
+causes were found and changed. Cells give 232 ps of the 362 ps to a west
+tap, so the H-tree and the top's subtrees are now SLVT, which takes the taps
+47 ps earlier at the tree stage. The west column run lay on the track of
+the via stacks under the M8 VDD strap over the middle channel, and its
+dips to M4 made taps 0 to 3 10 ps late, so both column buffers now stand
+on the row below the channel's centre. The tree stage estimated each tap's
+run to its slice pin as a signal net (25.5 ps against 9.4 ps routed), so
+the bands were balanced to taps 16 ps too late, and the taps are now read
+with the clock figures. At the tree stage the taps then read 316.5 to
+322.9 ps and the top's registers 526.2 to 558.7 ps. Carried over to a
+routed tree, the latest pin is near 569 ps and the flat spread near 84 ps.
+No routed build has these changes yet.
 
 12.4 Chain hop
 --------------

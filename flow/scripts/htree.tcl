@@ -15,14 +15,19 @@ set dbu   [$block getDbUnitsPerMicron]
 # the layers' own figures. Leaf nets of the register subtrees share it and
 # route lower, on more resistive layers, so they still come out somewhat
 # later than estimated.
-set_wire_rc -clock -h_resistance 1.18619e-02 -h_capacitance 1.76146e-01 \
-                   -v_resistance 1.25311e-02 -v_capacitance 1.47030e-01
+set ::htree_clock_rc {-h_resistance 1.18619e-02 -h_capacitance 1.76146e-01
+                      -v_resistance 1.25311e-02 -v_capacitance 1.47030e-01}
+set_wire_rc -clock {*}$::htree_clock_rc
 
 # ---------------------------------------------------------------- settings
-set tree_cell     BUFx16f_ASAP7_75t_L
-set tap_cell      BUFx24_ASAP7_75t_L
-set subtree_cell  BUFx12f_ASAP7_75t_L
-set delay_cell    BUFx4f_ASAP7_75t_L
+# The trunk, the taps and the top's own subtrees use SLVT cells. In LVT
+# the routed taps arrived at 345 to 363 ps, and the slices' latest
+# registers 260 ps after them, over the 595 ps limit (signoff_r8); SLVT
+# takes the taps 47 ps earlier at this stage (runs/top_tap_estimate_r1.rst).
+set tree_cell     BUFx16f_ASAP7_75t_SL
+set tap_cell      BUFx24_ASAP7_75t_SL
+set subtree_cell  BUFx12f_ASAP7_75t_SL
+set delay_cell    BUFx4f_ASAP7_75t_SL
 set spine_step    130.0
 # A band root's feed climbs the spine in runs of at most feed_step, so that
 # each band, the middle one fed from a north split channel 153 um away
@@ -214,10 +219,17 @@ set centre_net $net
 # line one buffer drives north and one south over M7 to the split channels,
 # where one tap buffer each drives its slice's clock pin over M7. No buffer
 # stands over a slice.
+#
+# Both column buffers stand side by side on the row below the channel's
+# centre line. From the row above it, the west run's M6 track crossed the
+# via stacks from each M5 strap up to the M8 VDD strap over the channel,
+# and the router dropped to M4 under every one of them: 2,507.6 ohm in 63
+# pieces against 1,463.2 ohm for the east run, and taps 0 to 3 came 10 ps
+# after taps 4 and 5 (signoff_r8).
 set taps {}
 set tap_inputs {}
 foreach column {west east} line_x [list $west_x $east_x] first {0 4} {
-  set column_net [clock_buffer htree_${column} $tree_cell $spine_x [expr {$middle_y + ($column eq "west" ? 0.27 : -0.27)}] $centre_net]
+  set column_net [clock_buffer htree_${column} $tree_cell [expr {$spine_x + ($column eq "west" ? -1.0 : 1.0)}] [expr {$middle_y - 0.27}] $centre_net]
   lappend tree_nets $column_net
   foreach half {north south} split_y [list $north_y $south_y] offset {0.27 -0.27} {
     set half_net [clock_buffer htree_${column}_${half} $tree_cell $line_x [expr {$middle_y + $offset}] $column_net]
@@ -244,8 +256,8 @@ foreach column {west east} line_x [list $west_x $east_x] first {0 4} {
 set group_limit [expr {[info exists ::env(CLOCK_GATE_SINKS)] ? $::env(CLOCK_GATE_SINKS) : 16}]
 set group_reach [ord::microns_to_dbu \
                   [expr {[info exists ::env(CLOCK_GATE_EXTENT)] ? $::env(CLOCK_GATE_EXTENT) : 20.0}]]
-set gate_master   [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set gate_master   [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 
 # Halves the longer side of a group until it holds at most limit sinks
 # and spans at most reach in each direction.

@@ -35,10 +35,6 @@ estimate_parasitics -placement
 # each band to its drivers at one depth, so a band is balanced at its root
 # alone, against a target of the mean tap arrival plus the slice latency.
 # The slices' views count as registers too, so their pins are left out.
-proc late_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
 proc top_register_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins -clock clk_l2] {
@@ -65,11 +61,24 @@ foreach pin [top_register_pins] {
   dict lappend band_pins [dict get $::htree_leaf_band [$driver getName]] $pin
 }
 
-set tap_total 0.0
+# The estimate takes a tap's run to its slice's clock pin for a signal net
+# and gives it the platform's signal figures (32 ohm/um), so the taps read
+# 16 ps late against sign-off's extraction and the bands stood 22 ps after
+# the slices' mean in flat timing (signoff_r8, runs/top_tap_estimate_r1.rst).
+# The taps are read with the clock figures on every net, once, before the
+# bands are balanced.
+set_wire_rc -signal {*}$::htree_clock_rc
+estimate_parasitics -placement
+set tap_late  {}
+set tap_early {}
 foreach index {0 1 2 3 4 5 6 7} {
-  set tap_total [expr {$tap_total + [late_arrival u_slice$index/clk_l2]}]
+  lappend tap_late  [get_property [get_pins u_slice$index/clk_l2] arrival_max_rise]
+  lappend tap_early [get_property [get_pins u_slice$index/clk_l2] arrival_min_rise]
 }
-set target [expr {$tap_total / 8.0 + $::htree_slice_latency}]
+source $::env(SET_RC_TCL)
+set_wire_rc -clock {*}$::htree_clock_rc
+estimate_parasitics -placement
+set target [expr {[tcl::mathop::+ {*}$tap_late] / 8.0 + $::htree_slice_latency}]
 
 # ---------------------------------------------------------------- root pads
 # BUFx4f pads go ahead of the band root while the band's mean is more than
@@ -191,11 +200,11 @@ utl::info FLW 963 "htree: $fixed subtree cells fixed in place"
 # (u_reset.reg_rst_n in signoff_r3). Every clk_reg tree buffer is one size
 # up. clk_reg meets clk_l2 only through bounded crossings, whose bounds
 # ignore clock latency.
-set reg_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set reg_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set resized 0
 foreach inst [$block getInsts] {
   if { [string match clkbuf_*clk_reg* [$inst getName]]
-       && [[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_L" } {
+       && [[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_SL" } {
     $inst swapMaster $reg_buffer
     incr resized
   }
@@ -221,10 +230,7 @@ if { $::htree_slice_view ne "" && [file exists $fast_file] } {
     close $handle
     set fast_latency [expr {$fast_latency * $::htree_slice_latency / $slow_latency}]
   }
-  set tap_total 0.0
-  foreach index {0 1 2 3 4 5 6 7} {
-    set tap_total [expr {$tap_total + [get_property [get_pins u_slice$index/clk_l2] arrival_min_rise]}]
-  }
+  set tap_total [tcl::mathop::+ {*}$tap_early]
   set early_total 0.0
   set early_pins [top_register_pins]
   foreach pin $early_pins {
@@ -241,8 +247,8 @@ foreach pin [top_register_pins] {
 utl::info FLW 958 [format "htree: top registers %.1f to %.1f ps" \
                      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
-foreach index {0 1 2 3 4 5 6 7} {
-  utl::info FLW 956 [format "htree: u_slice%d/clk_l2 arrives at %.1f ps" $index [late_arrival u_slice$index/clk_l2]]
+foreach index {0 1 2 3 4 5 6 7} arrival $tap_late {
+  utl::info FLW 956 [format "htree: u_slice%d/clk_l2 arrives at %.1f ps" $index $arrival]
 }
 
 # ---------------------------------------------------------------- port budgets

@@ -1,0 +1,148 @@
+================================================================================
+H-tree taps and the top's band target (top_tap_estimate_r1)
+================================================================================
+
+Flat timing of ``signoff_r8`` put the latest clock pin at 639.3 ps and the
+arrival spread at 109.3 ps, against 595 and 100 ps. This run reads where
+the time goes, from the flat block and from the top's H-tree stage by
+stage, finds three causes, and judges the fixes at the tree stage and at
+global route. No routed build has the fixes yet.
+
+1 Where the clock arrives
+=========================
+
+An STA session in a scratch folder linked both levels of ``signoff_r8``
+flat with the sign-off run's SS SPEF files and the func SDC (as
+``scripts/flat_timing.py`` does) and wrote the late arrival at every
+``clk_l2`` register and SRAM clock pin (118,805 pins). Slice figures count
+from the slice's first clock cell, the tap, whose arrival is given below.
+
+=======================  =======  ========  ========  ========
+Group                    Pins     Min (ps)  Mean      Max
+=======================  =======  ========  ========  ========
+slice, from its tap      14,263   184.8     230.4     260.0
+slices, from the pin     114,104  530.0     586.4     622.8
+top, ``u_agent``         2,543    595.3     617.2     639.3
+top, ``u_bus_south``     544      609.7     616.0     622.5
+top, ``u_bus_mid``       544      584.6     591.8     607.6
+top, ``u_bus_north``     544      589.6     594.2     601.7
+top, ``u_cfg_bcast``     304      569.8     588.7     608.4
+top, all registers       4,701    569.8     608.1     639.3
+=======================  =======  ========  ========  ========
+
+Inside a slice, 90% of the pins lie between 213.5 and 245.9 ps. The early
+tail is the chain input registers on their own branch (``u_up`` from
+184.8 ps), and the late tail is the unpacker's ``held`` registers (up to
+260.0 ps). The taps came in at 362.5 to 362.7 ps (0 to 3), 353.0 and
+353.3 ps (4, 5) and 345.3 and 345.5 ps (6, 7). So the slices alone reach
+622.8 ps, and the top's registers stand 21.7 ps after the slices' mean.
+
+2 The H-tree stage by stage
+===========================
+
+The same figures at each H-tree cell, from the routed top with the SS SPEF
+and the slice's SS view, against the tree stage's estimate on the same
+``signoff_r8`` database (``4_cts.odb`` with the flow's wire figures). Each
+cell is ``BUFx16f`` in LVT, the taps ``BUFx24``.
+
+==========================  ============  ============  =============
+Pin                         Tree stage    Routed        Routed slew
+==========================  ============  ============  =============
+``htree_west/A``            180.9         179.8         72.3
+``htree_west_north/A``      232.5         234.4         62.9
+``htree_east_north/A``      232.2         227.8         41.9
+``htree_tap_0/A``           307.6         305.3         108.8
+``htree_tap_4/A``           306.7         295.6         109.7
+``htree_tap_6/A``           302.5         290.2         93.3
+``htree_tap_0/Y``           357.0         353.0
+``u_slice0/clk_l2``         382.5         362.4         33.8
+``u_slice4/clk_l2``         381.6         352.8         33.9
+``u_slice6/clk_l2``         375.6         345.1         33.4
+==========================  ============  ============  =============
+
+Cells give 232 ps of the 362 ps to a west tap, wires the rest.
+
+3 Causes
+========
+
+West column run. In the SS SPEF the west column net ``htree_west_out``
+has 63 resistors and 2,507.6 ohm, and the east one 7 and 1,463.2 ohm, for
+the same 106.3 um. The DEF shows the west run on M6 at y 380.496 um,
+broken every 5.4 um by a dip through M5 to M4. An M8 VDD strap runs over
+the middle channel (y 379.68 to 381.28 um), fed from each M5 strap by a
+via stack whose M6 landing spans y 380.213 to 380.747 um, and the west
+column buffer stood on the row above the channel's centre, so its run
+took that track. The east buffer stood on the row below, and its run at
+y 379.984 um passes under no stack. The extra kilohm makes the west half
+buffers' input 6.6 ps later with a 63 ps slew (42 ps on the east), and
+taps 0 to 3 9.6 ps later than 4 and 5.
+
+Tap runs estimated as signal nets. The estimate at the tree stage gives
+the run from a tap buffer to its slice's clock pin 25.5 ps, with a slew of
+79.8 ps at the pin, where the routed run takes 9.4 ps (33.8 ps). The run
+is 92.5 um of M7 (1,252 ohm and 10.4 fF in the SPEF), but the estimate
+gives it 14.3 fF of wire, the platform's signal figure. With the signal
+figures set to the M7 clock figures for a trial, the same session gave
+10.1 ps and 37.0 ps. The estimator takes these nets for signal nets,
+since their only load is the slice view's clock pin. The top's bands are
+balanced to the mean tap plus the slice's latency, so they were balanced
+to taps 16 ps too late, and with the west run's detour and the view's
+mean latency (221.4 ps against 230.4 ps in the flat block) the routed
+bands stood 21.7 ps after the slices' mean.
+
+LVT clock cells. The plan keeps clock buffers in LVT. Routed, that
+leaves the taps at 345 to 363 ps against the 350 ps share, and with the
+slices' 260 ps no tap arrival above 335 ps meets 595 ps.
+
+4 Changes
+=========
+
+- ``flow/scripts/htree.tcl``: the trunk, tap, band feed and subtree
+  buffers, the top's clock gates and leaf drivers are SLVT. The two
+  column buffers stand side by side on the row below the middle
+  channel's centre, 2 um apart.
+- ``flow/scripts/top_post_cts.tcl``: the taps are read once with the
+  signal figures set to the clock figures, and the platform's figures
+  are then set again. The band target, FLW-0956 and FLW-0960 use those
+  readings. The ``clk_reg`` subtree's buffers are found and upsized as
+  SLVT cells.
+
+The slice is unchanged, and no slice view changes.
+
+5 Result at the tree stage
+==========================
+
+A scratch clone ran the top's tree stage (three threads) from the
+placement of ``top_agent_r3`` with ``signoff_r8``'s slice views, once
+with SLVT cells (t1), then with the column buffers moved (t1b) and then
+with the tap reading (t1c). ``top_agent_r3`` is the same placement in
+LVT. From the stage's FLW lines and repair report:
+
+=================================  =============  =============  =============
+Figure                             top_agent_r3   t1b            t1c
+=================================  =============  =============  =============
+Taps, as the stage reads them      377.4 to 384.5 330.8 to 337.4 316.5 to 322.9
+Band target                        603.8          556.9          542.5
+Top registers, late                578.8 to 616.9 540.9 to 576.4 526.2 to 558.7
+FF: taps plus slice latency        378.8          364.5          350.9
+FF: top registers' early mean      348.0          345.4          336.7
+Setup after repair                 +25.26         +25.39         +35.82
+Hold after repair                  -14.36         -0.46          -4.96
+Hold cells inserted                304            228            229
+=================================  =============  =============  =============
+
+t1 read within 0.2 ps of t1b. After repair t1c's hold misses are the
+eight ``evict_out_ready`` slice inputs at FF (-4.96 ps worst, -29.69 ps
+in all), the inputs on which ``top_agent_r3``'s routed ECO ended at
++0.4 ps. Global route of t1b ended
+with 70 overflowing edges (44 on M6, 26 on M7; ``top_agent_r3`` 65).
+
+Carried over to the routed tree with ``signoff_r8``'s differences (the
+routed taps 14 to 16 ps earlier than the clock-figure reading once the
+west run is clean, the bands 4 ps earlier than estimated), t1c gives taps
+near 300 to 309 ps, slices from 485 to 569 ps with a mean near 537 ps,
+and top registers near 522 to 555 ps: the latest pin about 26 ps inside
+595 ps and the spread about 84 ps. These are estimates, not
+measurements. Routing, the ECO rounds, sign-off, flat timing, the SLVT
+share and leakage of this change have not been run, and the west run's
+route is confirmed only by a routed build.
