@@ -101,6 +101,12 @@ slices' 260 ps no tap arrival above 335 ps meets 595 ps.
   buffers, the top's clock gates and leaf drivers are SLVT. The two
   column buffers stand side by side on the row below the middle
   channel's centre, 2 um apart.
+- ``flow/scripts/htree.tcl``: a clock gate copy or leaf driver whose
+  group lies inside a fence joins it. Before, 158 of the agent's 209
+  gates stood on the fence's margins (``top_agent_r1``), and in
+  ``signoff_r8`` the agent's 30 latest registers hung 8 to 27 um from
+  gates there, in groups of 15 or 16, where the ten earliest hung 4 to
+  16 um from theirs in groups of 2 to 5.
 - ``flow/scripts/top_post_cts.tcl``: the taps are read once with the
   signal figures set to the clock figures, and the platform's figures
   are then set again. The band target, FLW-0956 and FLW-0960 use those
@@ -114,34 +120,40 @@ The slice is unchanged, and no slice view changes.
 
 A scratch clone ran the top's tree stage (three threads) from the
 placement of ``top_agent_r3`` with ``signoff_r8``'s slice views, once
-with SLVT cells (t1), then with the column buffers moved (t1b) and then
-with the tap reading (t1c). ``top_agent_r3`` is the same placement in
-LVT. From the stage's FLW lines and repair report:
+with SLVT cells (t1), then with the column buffers moved (t1b), with the
+tap reading (t1c) and with the fence join (t1e). ``top_agent_r3`` is the
+same placement in LVT. From the stage's FLW lines and repair report:
 
-=================================  =============  =============  =============
-Figure                             top_agent_r3   t1b            t1c
-=================================  =============  =============  =============
-Taps, as the stage reads them      377.4 to 384.5 330.8 to 337.4 316.5 to 322.9
-Band target                        603.8          556.9          542.5
-Top registers, late                578.8 to 616.9 540.9 to 576.4 526.2 to 558.7
-FF: taps plus slice latency        378.8          364.5          350.9
-FF: top registers' early mean      348.0          345.4          336.7
-Setup after repair                 +25.26         +25.39         +35.82
-Hold after repair                  -14.36         -0.46          -4.96
-Hold cells inserted                304            228            229
-=================================  =============  =============  =============
+=============================  ============  ============  ============  ============
+Figure                         top_agent_r3  t1b           t1c           t1e
+=============================  ============  ============  ============  ============
+Taps, as the stage reads them  377.4-384.5   330.8-337.4   316.5-322.9   316.5-322.9
+Band target                    603.8         556.9         542.5         542.5
+Top registers, late            578.8-616.9   540.9-576.4   526.2-558.7   526.3-553.6
+South band, late               578.8-614.6   545.3-576.4   527.6-558.7   528.1-551.5
+FF: taps plus slice latency    378.8         364.5         350.9         350.9
+FF: top registers' early mean  348.0         345.4         336.7         336.4
+Setup after repair             +25.26        +25.39        +35.82        +35.73
+Hold after repair              -14.36        -0.46         -4.96         -5.60
+Hold cells inserted            304           228           229           171
+Global route overflow          65            70                          45
+=============================  ============  ============  ============  ============
 
-t1 read within 0.2 ps of t1b. After repair t1c's hold misses are the
-eight ``evict_out_ready`` slice inputs at FF (-4.96 ps worst, -29.69 ps
-in all), the inputs on which ``top_agent_r3``'s routed ECO ended at
-+0.4 ps. Global route of t1b ended
+In t1e, 390 new clock cells joined fences (FLW-0961).
+
+t1 read within 0.2 ps of t1b. After repair the hold misses of t1c and
+t1e are the eight ``evict_out_ready`` slice inputs at FF (-5.60 ps worst
+in t1e, -34.86 ps in all), the inputs on which ``top_agent_r3``'s routed
+ECO ended at +0.4 ps. Their setup slack at SS is about 43 ps, and a hold
+cell there would take it under the stage's 40 ps setup margin, so this
+stage leaves them to the routed ECO. Global route of t1b ended
 with 70 overflowing edges (44 on M6, 26 on M7; ``top_agent_r3`` 65).
 
 Carried over to the routed tree with ``signoff_r8``'s differences (the
 routed taps 14 to 16 ps earlier than the clock-figure reading once the
-west run is clean, the bands 4 ps earlier than estimated), t1c gives taps
+west run is clean, the bands 4 ps earlier than estimated), t1e gives taps
 near 300 to 309 ps, slices from 485 to 569 ps with a mean near 537 ps,
-and top registers near 522 to 555 ps: the latest pin about 26 ps inside
+and top registers near 522 to 550 ps: the latest pin about 26 ps inside
 595 ps and the spread about 84 ps. These are estimates, not
 measurements. Routing, the ECO rounds, sign-off, flat timing, the SLVT
 share and leakage of this change have not been run, and the west run's

@@ -158,15 +158,24 @@ proc clock_buffer {name cell x y input} {
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus FIRM
 
-  # A buffer inside a fence joins its group, so legalization leaves it there.
+  join_fence $inst
+  return $net
+}
+
+# A clock cell placed inside a fence joins its group, so legalization
+# leaves it there.
+proc join_fence {inst} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
-      if { $x_dbu >= [$box xMin] && $x_dbu < [$box xMax] && $y_dbu >= [$box yMin] && $y_dbu < [$box yMax] } {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
         [$block findGroup [$region getName]] addInst $inst
+        return 1
       }
     }
   }
-  return $net
+  return 0
 }
 
 # Moves a list of pins from one net to another.
@@ -253,6 +262,10 @@ foreach column {west east} line_x [list $west_x $east_x] first {0 4} {
 # of about the gate's delay. The tree builder then builds only to the
 # drivers, so gated and ungated registers sit at one depth. The copies of
 # a gate take its enable and test inputs, so the function is unchanged.
+# A copy or driver whose group lies inside a fence joins the fence. Left
+# out, 158 of the agent's 209 gates stood on its margins (top_agent_r1),
+# and in signoff_r8 the agent's latest registers hung up to 27 um from
+# their gates there.
 set group_limit [expr {[info exists ::env(CLOCK_GATE_SINKS)] ? $::env(CLOCK_GATE_SINKS) : 16}]
 set group_reach [ord::microns_to_dbu \
                   [expr {[info exists ::env(CLOCK_GATE_EXTENT)] ? $::env(CLOCK_GATE_EXTENT) : 20.0}]]
@@ -307,6 +320,7 @@ proc free_spot {location} {
 set leaf_inputs {}
 set ungated {}
 set gate_count 0
+set fenced 0
 foreach iterm $top_sinks {
   set gate [$iterm getInst]
   if { ![string match ICG* [[$gate getMaster] getName]] } {
@@ -333,6 +347,7 @@ foreach iterm $top_sinks {
     move_pins $group $net
     $clone setLocation {*}[free_spot [group_centre $group]]
     $clone setPlacementStatus PLACED
+    incr fenced [join_fence $clone]
     lappend leaf_inputs [$clone findITerm CLK]
   }
   incr gate_count [llength $groups]
@@ -347,10 +362,11 @@ foreach group [split_by_location $ungated $group_limit $group_reach] {
   move_pins $group $net
   $driver setLocation {*}[free_spot [group_centre $group]]
   $driver setPlacementStatus PLACED
+  incr fenced [join_fence $driver]
   lappend leaf_inputs [$driver findITerm A]
   incr index
 }
-utl::info FLW 961 "htree: [llength $ungated] ungated top registers on $index drivers, clock gates as $gate_count ICGx4"
+utl::info FLW 961 "htree: [llength $ungated] ungated top registers on $index drivers, clock gates as $gate_count ICGx4, $fenced new cells in fences"
 
 # ---------------------------------------------------------------- register subtrees
 # The top's registers stand along the whole spine, and one subtree from the
