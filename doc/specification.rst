@@ -786,8 +786,11 @@ dips to M4 made taps 0 to 3 10 ps late, so both column buffers now stand
 on the row below the channel's centre. The tree stage estimated each tap's
 run to its slice pin as a signal net (25.5 ps against 9.4 ps routed), so
 the bands were balanced to taps 16 ps too late, and the taps are now read
-with the clock figures. At the tree stage the taps then read 316.5 to
-322.9 ps and the top's registers 526.2 to 558.7 ps. Carried over to a
+with the clock figures. New clock gate copies and leaf drivers now join
+the fence they stand in, where before the agent's copies stood on its
+margins and its latest registers hung up to 27 um from them. At the tree
+stage the taps then read 316.5 to 322.9 ps and the top's registers 526.3
+to 553.6 ps. Carried over to a
 routed tree, the latest pin is near 569 ps and the flat spread near 84 ps.
 No routed build has these changes yet.
 
