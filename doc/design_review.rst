@@ -315,5 +315,8 @@ status says what has been run.
      - The H-tree and the top's own clock gates, leaf drivers and subtree
        buffers are SLVT. The slice's tree stays LVT. SLVT stays under its
        28% share at each level.
-     - Open. At the tree stage the taps come 47 ps earlier. No routed
-       build, flat timing or SLVT share has been run with the change.
+     - Open. A routed scratch build of the top with the change, read at
+       SS with the flow's extraction, has its taps at 303.1 to 310.5 ps
+       (``signoff_r8`` 348.6 to 366.0 ps the same way) and its own
+       registers at 507.7 to 548.4 ps. Its ECO, sign-off, flat timing and
+       SLVT share have not been run.

@@ -790,9 +790,10 @@ with the clock figures. New clock gate copies and leaf drivers now join
 the fence they stand in, where before the agent's copies stood on its
 margins and its latest registers hung up to 27 um from them. At the tree
 stage the taps then read 316.5 to 322.9 ps and the top's registers 526.3
-to 553.6 ps. Carried over to a
-routed tree, the latest pin is near 569 ps and the flat spread near 84 ps.
-No routed build has these changes yet.
+to 553.6 ps. Routed and extracted by the flow, a scratch top build with
+these changes has its taps at 303.1 to 310.5 ps (7.4 ps apart) and its own
+registers at 507.7 to 548.4 ps, so the flat block should reach its
+registers at about 484 to 567 ps. No sign-off run has these changes yet.
 
 12.4 Chain hop
 --------------

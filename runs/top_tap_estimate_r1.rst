@@ -154,7 +154,36 @@ routed taps 14 to 16 ps earlier than the clock-figure reading once the
 west run is clean, the bands 4 ps earlier than estimated), t1e gives taps
 near 300 to 309 ps, slices from 485 to 569 ps with a mean near 537 ps,
 and top registers near 522 to 550 ps: the latest pin about 26 ps inside
-595 ps and the spread about 84 ps. These are estimates, not
-measurements. Routing, the ECO rounds, sign-off, flat timing, the SLVT
-share and leakage of this change have not been run, and the west run's
-route is confirmed only by a routed build.
+595 ps and the spread about 84 ps. Section 6
+checks this on a routed build.
+
+6 Routed check
+==============
+
+t1e was then routed (``make top-route``, three threads, 0 violations at
+the end of detailed routing) and extracted with the flow's ECO extraction
+(``eco_extract.tcl``). An STA session with the SS Liberty files, the
+slice's SS view and that SPEF read the clock beside ``signoff_r8``'s
+database before its ECO, extracted the same way. This extraction reads
+``signoff_r8``'s taps 3.5 ps later than sign-off's.
+
+==============================  ========================  ========================
+Figure, routed, SS              signoff_r8, before ECO    t1e, routed
+==============================  ========================  ========================
+``htree_west_north/A``          237.9                     201.2
+``htree_east_north/A``          231.3                     200.8
+Taps 0 to 3                     365.8 to 366.0            310.0 to 310.2
+Taps 4, 5                       356.3, 356.6              310.1, 310.5
+Taps 6, 7                       348.6, 348.8              303.1, 303.3
+Tap spread                      17.4                      7.4
+Top registers                   575.4 to 643.5            507.7 to 548.4
+Top registers' mean             612.2                     532.1
+Setup, SS, before the ECO       -30.77                    -6.88
+==============================  ========================  ========================
+
+The west column net now has 1,469.5 ohm in 8 pieces (east 1,443.0 ohm).
+With the slices' own 184.8 to 260.0 ps and sign-off's 3.5 ps, the flat
+block would reach its registers at about 484 to 567 ps, a spread of about
+83 ps, with the top's registers' mean about 7 ps before the slices' mean
+(about 536 ps). The ECO rounds, sign-off and flat timing of this build
+were not run.
