@@ -30,8 +30,8 @@ Partitions           8 x ``flc_slice``, 176.904 um square, slices 0 to 3 in R0
 SRAMs                48, six in each slice
 Signal routing       M1 to M7, where M7 over the slices carries the H-tree alone
 Supply               M8 and M9 mesh, supply pins on M9 (section 4)
-Power                345.2 mW at TT on the workload run, 316.9 mW of it in the
-                     eight slices at 39.61 mW each (``signoff_r8``)
+Power                342.9 mW at TT on the workload run, 316.9 mW of it in the
+                     eight slices at 39.61 mW each (``signoff_r9``)
 ===================  ===========================================================
 
 The block uses M1 to M9 over its whole outline, so chip wiring passes around
@@ -106,9 +106,9 @@ partition's input pins no ``max_transition``, so the view session adds
 ``max_transition : 320`` (ps) to every input pin and bus of each Liberty
 view it writes (``flow/scripts/view_limits.tcl``); a design that reads the
 views then holds the slices' inputs to the limit without an SDC line of
-its own. The views of ``signoff_r8`` and of earlier runs were written
-before this step and carry no such limit, and there an integrator must set
-it in the SDC: before the top's line was added, ``scan_en`` reached the
+its own. The views of ``signoff_r9`` carry it. Those of ``signoff_r8`` and
+of earlier runs were written before this step and carry no such limit, and
+there an integrator must set it in the SDC: before the top's line was added, ``scan_en`` reached the
 slices at up to 2.79 ns and the scan links at up to 0.64 ns in
 ``signoff_r7`` (``runs/top_slew_r1.rst``).
 
@@ -137,20 +137,21 @@ release run. The latest measured figures are listed below.
 =================================================  ===================  =================  ========================
 Figure                                             SS                   FF                 Run
 =================================================  ===================  =================  ========================
-Slice registers after the slice's pin, mean        221.4 ps             137.5 ps           ``signoff_r8``, slice views
-Taps after the block's pin, tree stage             316.9 to 318.4 ps    not recorded       ``signoff_r5``, top
-Taps after the block's pin, routed                 345.3 to 362.7 ps    spread 17.0 ps     ``signoff_r8``, flat
-Any register or SRAM after the block's pin         530.0 to 639.3 ps    360.5 to 437.9 ps  ``signoff_r8``, flat
-Arrival spread over the block                      109.3 ps             77.3 ps            ``signoff_r8``, flat
+Slice registers after the slice's pin, mean        221.4 ps             137.5 ps           ``signoff_r9``, slice views
+Taps after the block's pin, tree stage             377.4 to 384.5 ps    not recorded       ``signoff_r9``, top
+Taps after the block's pin, routed                 349.6 to 366.9 ps    spread 17.0 ps     ``signoff_r9``, flat
+Any register or SRAM after the block's pin         534.3 to 627.0 ps    363.9 to 431.9 ps  ``signoff_r9``, flat
+Arrival spread over the block                      92.7 ps              68.0 ps            ``signoff_r9``, flat
 =================================================  ===================  =================  ========================
 
-The H-tree runs on M6 and M7 since ``signoff_r3``. Routed, its taps arrive
-about 10% later than the tree stage predicted, since sign-off extracts its
-triple-width wires at the single-width resistance, and the top's own
-registers come in latest, up to 651.9 ps (the specification, section
-12.3; ``runs/top_clock_rc_r1.rst``), so the block misses its insertion and
-skew limits. None of the figures above is
-therefore one to which the chip's tree can be balanced.
+The H-tree runs on M6 and M7 since ``signoff_r3``. In ``signoff_r9`` the
+latest pin stands inside a slice, 260.1 ps after its tap, and the block
+misses its insertion limit while its spread is within 100 ps. The flow
+has since moved the H-tree and the top's clock cells to SLVT and
+rebalanced the top's registers (the specification, section 12.3;
+``runs/top_tap_estimate_r1.rst``), which no sign-off run has yet. None of
+the figures above is therefore one to which the chip's tree can be
+balanced.
 
 3.2 Scan shift
 --------------
@@ -188,9 +189,9 @@ workload run.
 =====  =====  ==========================================  ==============
 Level  Share  Measured                                    Run
 =====  =====  ==========================================  ==============
-Slice  0.7%   0.296% on VDD, 0.280% on VSS                ``signoff_r8``
-Top    1.8%   1.755% on VDD, 1.47% on VSS, fed at pads     ``signoff_r8``
-Block  2.5%   2.05% (slice 0.296%, top 1.755%)            ``signoff_r8``
+Slice  0.7%   0.296% on VDD, 0.280% on VSS                ``signoff_r9``
+Top    1.8%   1.492% on VDD, 1.469% on VSS, fed at pads   ``signoff_r9``
+Block  2.5%   1.79% (slice 0.296%, top 1.492%)            ``signoff_r9``
 =====  =====  ==========================================  ==============
 
 The shares assume that the chip's grid above M9 feeds each net at 16 um
@@ -198,11 +199,11 @@ pads on a 40 um grid, VDD and VSS half a pitch apart (the specification,
 section 11), and the top's sign-off runs since ``signoff_r3`` feed each net
 at such points. The drop in the chip's grid above those points is the
 chip's and is not part of the 2.5%. Both levels meet their shares in
-``signoff_r6`` to ``signoff_r8``, after the rail ends beside the slice's SRAMs were placed
+``signoff_r6`` to ``signoff_r9``, after the rail ends beside the slice's SRAMs were placed
 next to a feed (the specification, section 11) and the top's outer strips
-were fed across from the M8 straps over the slices. In ``signoff_r8`` the
-top's worst VDD drop (12.3 mV) sits at a clock driver of the south
-register band in the spine, at 186.7 um, 122.3 um, with 0.045% left.
+were fed across from the M8 straps over the slices. In ``signoff_r9`` the
+top's worst VDD drop (10.4 mV) sits at a clock driver of the north
+register band in the spine, at 186.6 um, 725.5 um, with 0.308% left.
 
 5 Resets
 ========
@@ -317,11 +318,10 @@ built, are written the same way by ``make slice-views``.
 The items below were not checked, or were checked only in part.
 
 * The block is not signed off, and ``signoff/pending`` lists each open item
-  with its figure. In ``signoff_r8`` the slice is signed off. The top
-  passes LVS, DRC, hold, slew, the static drop, the clock checks and the
-  levels check, and is open on setup (-26.6 ps at SS) and on one M7
-  spacing marker beside a clock band feed. Insertion delay, skew and flat
-  timing miss their targets (``signoff_r8``, flat).
+  with its figure. In ``signoff_r9`` the slice is signed off and the top
+  passes every item of the sign-off command. Insertion delay and flat
+  timing miss their targets, and the top's hold cells exceed their share
+  (``signoff_r9``).
 * The kit has no antenna rules, so the antenna check has nothing to judge,
   and the LEF view carries no antenna figures for the chip's own check.
 * The 48 SRAMs are the kit's ``fakeram7_64x256`` and ``fakeram_256x64``,
@@ -336,7 +336,7 @@ The items below were not checked, or were checked only in part.
 * ``scripts/flat_timing.py`` reports the block's worst slack, each chain hop
   between slices and two lumped directions between the top and the slices.
   The L2 streams, the credits between slices and the scan links appear only in
-  the block's worst slack. Its run on ``signoff_r8`` linked the slice and the
+  the block's worst slack. Its run on ``signoff_r9`` linked the slice and the
   top of that one build.
 * Every scan chain was shifted in simulation on the routed levels of
   ``signoff_r7`` (16 chains, 118,667 flops), but no test patterns or fault

@@ -99,3 +99,5 @@ top_agent_r3,flc_top,cts,25.26,0,-14.36,65,,,"top flow again from top_agent_r1's
 top_agent_r3b,flc_top,signoff-partial,9.77,0,0.39,65,,,"top_agent_r3's route with both ECO rounds again without keep-outs (round 1 123 markers on M2 to M5, round 2 0); signoff run --only structure,crossings,constrained,slack,routing,electrical,equiv,rtl: structure, crossings, equiv, rtl, electrical pass, every setup and hold item passes (func SS +9.8 ps, FF hold +0.4 ps), no routing marker; DRC, LVS, gate-level, power, IR and flat timing not run (runs/top_agent_r1.rst, section 9)"
 top_tap_estimate_r1,flc_top,cts,35.73,0,-5.60,45,,,"scratch tree stage from top_agent_r3's placement on signoff_r8's slice views with SLVT H-tree and top clock cells, both column buffers on the row below the middle channel's centre, taps read with the clock wire figures and new clock gate copies and leaf drivers joining the fence they stand in: taps 316.5 to 322.9 ps as read (377.4 to 384.5 in LVT), top registers 526.3 to 553.6 ps against a target of 542.5 ps, hold misses at the eight evict_out_ready slice inputs at FF left to the routed ECO; not routed (runs/top_tap_estimate_r1.rst)"
 top_tap_estimate_r1b,flc_top,route,-6.88,,,45,0,,"top_tap_estimate_r1's tree stage routed (three threads, 0 router violations) and extracted with the flow's ECO extraction, read at SS beside signoff_r8's database before its ECO: taps 303.1 to 310.5 ps (348.6 to 366.0), tap spread 7.4 ps (17.4), top registers 507.7 to 548.4 ps (575.4 to 643.5), west column net 1,469.5 ohm (2,507.6 in signoff_r8's sign-off SPEF); no ECO, sign-off or flat timing (runs/top_tap_estimate_r1.rst, section 6)"
+signoff_r9,flc_slice,signoff,2.6,0,2.3,0,0,10698,"make signoff from an empty build in a clean clone at 6932ca5 with nothing pulled in (release run): SIGNOFF PASS flc_slice (27 passed), figures equal to signoff_r8 (runs/signoff_r9.rst)"
+signoff_r9,flc_top,signoff,9.77,0,0.39,65,0,4573.3,"same run: SIGNOFF FAIL with 26 passed, failing only on the pending rows flc_top:slack and flc_top:routing, under which nothing failed; setup +9.8 ps at SS, hold +0.4 ps at FF, no routing marker, static drop 1.492%; own checks pass but the top's hold cells (10.31% against under 10%); flat func setup -2.1 ps at SS, hold -11.5 ps at SS and -19.4 ps at FF (TNS -127.0), insertion 627.0 ps inside u_slice3, spread 92.7 ps, tap spread 17.4 ps (runs/signoff_r9.rst)"

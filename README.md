@@ -10,7 +10,7 @@ register port, the 544-bit pass-through bus and the clock H-tree.
 
 <img src="runs/top_routed.png" alt="Routed top with eight slices, M5 to M7" height="360">
 
-The routed top with its eight slices (M5 to M7) of `signoff_r8`, drawn by
+The routed top with its eight slices (M5 to M7) of `signoff_r9`, drawn by
 `scripts/layout_picture.py`: the bus and its three stations in the spine
 between the slice columns, the agent beside the two southern slices, and
 the H-tree's runs on M7 over the slices. `runs/slice_routed.png` shows the
@@ -22,19 +22,19 @@ plan review is `doc/design_review.rst` and the test plan is
 `doc/verification.rst`.
 
 **The design is not signed off, and release 1.0 has not been made.** The
-latest build, `signoff_r8` (`runs/signoff_r8.rst`), was made by `make
-signoff` from an empty build folder in a clean clone at 11d1fb7 with
+latest build, `signoff_r9` (`runs/signoff_r9.rst`), was made by `make
+signoff` from an empty build folder in a clean clone at 6932ca5 with
 nothing pulled in, as the release run. Its slice is signed off: `SIGNOFF
 PASS flc_slice: 27 passed` (setup +2.6 ps, hold +2.3 ps, static drop
-0.296%). Its top passes 25 items, among them LVS, DRC, hold (+5.5 ps),
-slew (now with the slices' input pins under the 0.32 ns limit), the static
-drop (1.755% against 1.8%), the scan crossings and the gate-level runs,
-and is open on setup (-26.6 ps at SS on 63 endpoints, inside the agent)
-and on one M7 routing marker beside a clock band feed. Flat across both
-levels, insertion delay (up to 639.3 ps against 595 ps), skew (109.3 ps
-at SS against 100 ps) and flat setup and hold miss their targets. Against
-`signoff_r7` the run regressed on top setup and on the routing marker, so
-it is not released; see the section Release below.
+0.296%). Its top passes every item of the sign-off command (setup +9.8 ps,
+hold +0.4 ps, no routing marker, LVS, DRC, the static drop at 1.492%), and
+the run failed only on two pending rows under which nothing failed any
+more; TOP_RERUN_SENTENCE Flat across both levels, the latest clock pin
+(627.0 ps against 595 ps) and flat setup and hold (-2.1 ps at SS, -19.4 ps
+at FF) miss their targets, and the top's hold cells take 10.31% of its
+cell area against under 10%. Against `signoff_r8` the run regressed on
+that share (8.00%) and on flat hold (-18.6 ps at FF), so it is not
+released; see the section Release below.
 
 ## RTL freeze
 
@@ -54,24 +54,24 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained beats per cycle, every slice, both directions | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r8` |
-| Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,069 (2.1 times the estimate, passes `size`) | `signoff_r8` |
-| Top cells (`synth_cells`) | estimate 13,000 | 13,263, `size` passes | `signoff_r8` |
+| Sustained beats per cycle, every slice, both directions | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r9` |
+| Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,069 (2.1 times the estimate, passes `size`) | `signoff_r9` |
+| Top cells (`synth_cells`) | estimate 13,000 | 13,263, `size` passes | `signoff_r9` |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS within -45 ps | 0 (worst +16.1 ps) | `runs/slice_grt_r4.rst`, 2df0664 |
-| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | -7.98 ps after repair at a 40 ps margin (hold -7.81 ps) | `signoff_r8` |
-| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.4% routed | `scripts/layout_shares.py`, `signoff_r8` |
-| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +2.6 ps, hold +2.3 ps (slice signed off) | `signoff_r8` |
-| Setup and hold, top, all modes, SS and FF, extracted | 0 | setup -26.6 ps at SS (63 endpoints, worst inside the agent, `u_agent.entry_state[0][3]` to `u_agent.up_flit[0][4]`), hold +5.5 ps | `signoff_r8` |
-| Slew, top, every mode and corner | 0.32 ns | met, the slices' input pins included | `signoff_r8` |
-| Setup and hold, flat, both levels extracted, both modes | 0 | setup -26.6 ps at SS (+146.6 ps at FF; shift mode met), hold -10.8 ps at SS and -18.6 ps at FF in both modes; chain hops pass (least 112.3 ps) | `signoff_r8`, `scripts/flat_timing.py` |
-| Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 530.0 to 639.3 ps at SS, latest at the agent's registers; routed taps 345.3 to 362.7 ps | `signoff_r8`, `scripts/flat_timing.py` |
-| Skew across the flat block | 100 ps | arrival spread 109.3 ps at SS, 77.3 ps at FF | `signoff_r8`, `scripts/flat_timing.py` |
-| Tap arrival spread at SS | 20 ps | 17.4 ps routed | `signoff_r8`, `scripts/flat_timing.py` |
-| Hold buffers, share of cell area | under 10% | slice 3.64%, top 8.00%, both routed | `scripts/layout_shares.py`, `signoff_r8` |
-| SLVT share of cells | at most 28% | slice 3.96%, top 3.61%, both routed | `scripts/layout_shares.py`, `signoff_r8` |
-| Static IR drop, slice and top | 0.7% and 1.8% | slice 0.296% (VDD); top 1.755% (VDD, at a clock driver of the south register band), fed at 16 um pads on a 40 um grid; 2.05% in all | `signoff_r8` |
-| DRC and LVS, slice | no class beyond a stock block's | pass | `signoff_r8` |
-| DRC and LVS, top | no class beyond a stock block's | LVS and DRC (632 of 3,157 windows, as the command samples them) pass; the routing check finds one M7 spacing marker beside the south band's clock feed | `signoff_r8` |
+| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | +25.26 ps after repair at a 40 ps margin (hold -14.36 ps) | `signoff_r9` |
+| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.4% routed | `scripts/layout_shares.py`, `signoff_r9` |
+| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +2.6 ps, hold +2.3 ps (slice signed off) | `signoff_r9` |
+| Setup and hold, top, all modes, SS and FF, extracted | 0 | setup +9.8 ps at SS (`evict_out_ready[6]` into `u_slice6`), hold +0.4 ps at FF (`evict_out_ready[1]` into `u_slice1`) | `signoff_r9` |
+| Slew, top, every mode and corner | 0.32 ns | met, the slices' input pins included | `signoff_r9` |
+| Setup and hold, flat, both levels extracted, both modes | 0 | setup -2.1 ps at SS at clock gate enables in `u_slice6` and `u_slice7` (+184.7 ps at FF; shift mode met), hold -11.5 ps at SS and -19.4 ps at FF in both modes at the west slices' `evict_out_valid` registers; chain hops pass (least 112.3 ps) | `signoff_r9`, `scripts/flat_timing.py` |
+| Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 534.3 to 627.0 ps at SS, latest inside `u_slice3` (260.1 ps after its tap); routed taps 349.6 to 366.9 ps | `signoff_r9`, `scripts/flat_timing.py` |
+| Skew across the flat block | 100 ps | arrival spread 92.7 ps at SS, 68.0 ps at FF | `signoff_r9`, `scripts/flat_timing.py` |
+| Tap arrival spread at SS | 20 ps | 17.4 ps routed | `signoff_r9`, `scripts/flat_timing.py` |
+| Hold buffers, share of cell area | under 10% | slice 3.64%, top 10.31% (fails), both routed | `scripts/layout_shares.py`, `signoff_r9` |
+| SLVT share of cells | at most 28% | slice 3.96%, top 2.17%, both routed | `scripts/layout_shares.py`, `signoff_r9` |
+| Static IR drop, slice and top | 0.7% and 1.8% | slice 0.296% (VDD); top 1.492% (VDD, at a clock driver of the north register band), fed at 16 um pads on a 40 um grid; 1.79% in all | `signoff_r9` |
+| DRC and LVS, slice | no class beyond a stock block's | pass | `signoff_r9` |
+| DRC and LVS, top | no class beyond a stock block's | LVS and DRC (632 of 3,157 windows, as the command samples them) pass; no routing marker | `signoff_r9` |
 
 Every open item is listed with its reason in `signoff/pending`. The table of
 runs is `runs/runs.csv`, with a record of each run that decided something.
@@ -112,9 +112,9 @@ Each level goes through the routed ECO stage once per global route
 (`slice-done`, `top-done`): one round at the slice and two at the top, each
 round on a fresh extraction of the routed database (`SLICE_ECO_ROUNDS`,
 `TOP_ECO_ROUNDS` in `flow/flow.mk`, `runs/top_eco_rounds_r1.rst`). From an empty build folder in a clean clone at
-dd7b92e it built the slice to GDS and views in 1 h 45 min and the top in a
-further 1 h 34 min at twelve threads, and the top's sign-off run took 52
-min (`signoff_r7`, `runs/signoff_r7.rst`). `make sim-powerup` runs the workload from twelve
+6932ca5 it built the slice to GDS and views in 1 h 34 min and the top in a
+further 1 h 17 min at twelve threads, and the top's sign-off run took 49
+min (`signoff_r9`, `runs/signoff_r9.rst`). `make sim-powerup` runs the workload from twelve
 random register start states with the assertions on. The top's sign-off run and the own checks run one after the
 other, since side by side they needed more than the machine's 48 GB.
 `slice-eco-ties` patches a database routed before the tie cells were kept,
@@ -123,41 +123,33 @@ and a clean rebuild does not need it.
 
 ## Release
 
-Release 1.0 has not been made. Its latest run, `signoff_r8`, was `make
-signoff` from an empty build folder in a clean clone at 11d1fb7, then
-`make views` on the same build (64 files with their manifest). It signed
-off the slice, closed the top's slew and took global route overflow from
-378 to 64, the flat insertion from 651.9 to 639.3 ps and the flat spread
-from 122.0 to 109.3 ps. Against `signoff_r7` it regressed on the top's
-setup (-26.6 against -25.1 ps, 63 endpoints against 47) and on routing
-(one M7 spacing marker beside the south register band's clock feed, none
-before), so it is not released on them (`runs/signoff_r8.rst`, section 6).
-Still open: flat insertion delay, skew and flat setup and hold.
+Release 1.0 has not been made. Its latest run, `signoff_r9`, was `make
+signoff` from an empty build folder in a clean clone at 6932ca5, then
+`make views` on the same build (64 files with their manifest). Against
+`signoff_r8` it closed the top's setup (+9.8 ps against -26.6 ps) and its
+routing marker, took the flat setup from -26.6 to -2.1 ps, the latest
+clock pin from 639.3 to 627.0 ps and the flat spread from 109.3 to 92.7
+ps (now within 100 ps), and lowered the top's static drop from 1.755% to
+1.492%. It regressed on the top's hold cells (10.31% of cell area against
+8.00%, over the 10% limit) and on flat hold at FF (-19.4 against -18.6
+ps), so it is not released on them (`runs/signoff_r9.rst`).
 
-The run's two regressions were traced to their causes afterwards
-(`runs/top_agent_r1.rst`). The agent's clock gates and their enable logic
-stood outside its fence, which spread its 38.5% of cells over 143 um of
-the spine; the fence now takes the gates and follows its content at 55%.
-The M7 marker is a spacing the router did not see between an ECO net and
-an H-tree jog. Keep-outs beside every rule wire during the ECO's route
-(`flow/scripts/ndr_guard.tcl`) cleared it in one scratch build, but in the
-next they stood within the spacing of a neighbouring H-tree wire and the
-following round stopped on an open tap net, so they are off by default
-and the marker's class stays open. Each ECO round now shrinks hold cells
-on setup-critical paths. A scratch top build on `signoff_r8`'s slice views
-(`top_agent_r2`) read setup +1.5 ps at SS, no routing marker and hold
--4.7 ps at FF on four L2 inputs of the west slices, but with one clock
-gate left unconnected by the tree builder, so 14 agent registers took no
-clock and their paths were not timed; the tree stage now gives every leaf
-driver a point of its own and stops on an unclocked one. The next
-scratch build with that fix (`top_agent_r3`, ECO without keep-outs) read,
-in a partial sign-off run of structure, crossings, equivalence, RTL,
-electrical, slack and routing, every register clocked, setup +9.8 ps at
-SS, hold +0.4 ps at FF and no routing marker; DRC, LVS, gate-level runs,
-power, IR and flat timing were not run on it. The L2 inputs' timing sits
-in a window of about 10 ps, set by the taps' spread (up to 17.4 ps in
-`signoff_r8`). None of this has been through `make signoff` yet. The next release run is `make
-signoff` and `make views` from a clean clone of main.
+The flat misses and the top's hold cells were traced on `signoff_r8` and
+this run (`runs/top_tap_estimate_r1.rst`). The taps spread over 17.4 ps
+because the west column's M6 run crossed the via stacks under the M8 VDD
+strap over the middle channel, and the tree stage balanced the top's
+registers to taps 16 ps too late, since it estimated each tap's run to
+its slice as a signal net. The flat hold misses sit at the west slices'
+L2 inputs and the setup misses at the east slices with the earliest taps.
+The H-tree and the top's clock cells are now SLVT (design review C1), the
+column buffers stand clear of the via stacks, the taps are read with the
+clock wire figures and new clock cells join the fence they stand in. A
+scratch top with these changes on `signoff_r8`'s slice, routed and read
+at SS with the flow's extraction, has its taps at 303.1 to 310.5 ps (7.4
+ps apart) and its own registers at 507.7 to 548.4 ps, and holds 8.70% of
+hold cells before its ECO; its ECO rounds, sign-off and flat timing have
+not been run. The next release run is `make signoff` and `make views` from
+a clean clone of main.
 
 ## State
 
@@ -168,34 +160,33 @@ coverage at both levels (in CI), the sign-off configurations with the
 locked limits, constraints by level and mode, both levels built from an
 empty build folder to GDS by one command with the routed ECO stage, the
 views for the top and the hand-off views with a manifest (`make views`).
-The slice of `signoff_r8` is signed off (`SIGNOFF PASS flc_slice: 27
-passed`), and the own checks of that build pass: floorplan and scan check,
-utilization, hold-cell shares (slice 3.64%, top 8.00%), SLVT shares (3.96%,
-3.61%), the scan function proof at both levels, the scan shift simulations
-of the slice (16 chains, 14,235 flops) and of the flat top (16 chains,
-118,667 flops) and the four-state check at both levels; they were run by hand on that build beside the top's sign-off run,
-with the Makefile's commands (`runs/signoff_r8.rst`, section 3). The top
-of `signoff_r8` passes LVS, DRC, hold, slew, the static drop, capacitance,
-the clock checks, the scan crossings, the levels check, the RTL and
+The slice of `signoff_r9` is signed off (`SIGNOFF PASS flc_slice: 27
+passed`), and its own checks pass: floorplan and scan check, utilization,
+hold-cell share 3.64% and SLVT share 3.96%. The scan function proof at
+both levels, the scan shift simulations of the slice (16 chains, 14,235
+flops) and of the flat top (16 chains, 118,667 flops) and the four-state
+check at both levels pass. They were run by hand on that build beside the
+top's sign-off run, with the Makefile's commands (`runs/signoff_r9.rst`,
+section 3). The top of `signoff_r9` passes every item of the sign-off
+command: setup, hold, slew, capacitance, the clock checks, routing, LVS,
+DRC, the static drop, the scan crossings, the levels check, the RTL and
 netlist comparisons, gate-level runs, structure, bench, coverage, mutants
 and power. The bus never crosses a slice, and M7 over the slices carries
-only the H-tree.
+only the H-tree. The flat spread (92.7 ps), the tap spread (17.4 ps) and
+the chain hops pass.
 
-Open, with the figure and cause in `signoff/pending`: the top's setup
-(-26.6 ps at SS inside the agent, through a 41-load decode net that the
-routed ECO split for slew) and one M7 routing marker beside the south
-band's clock feed; the flat insertion delay (up to 639.3 ps against 595
-ps, latest at the top's own registers), skew (109.3 ps at SS) and flat
-timing (setup -26.6 ps at SS, hold -18.6 ps at FF). Global route of the
-top still runs with `-allow_congestion` (64 overflowing edges in
-`signoff_r8`, 378 in `signoff_r7`), which detailed routing clears. The
-H-tree's taps arrive at 345.3 to 362.7 ps, since sign-off extracts its
-triple-width wires at the single-width resistance, and the slices' own
-latest clock pins stand about 251 ps after their clock pin against a 225
-ps share (`runs/top_clock_rc_r1.rst`, specification section 12.3).
+Open, with the figure and cause in `signoff/pending`: the latest clock pin
+(627.0 ps against 595 ps, inside a slice), flat timing (setup -2.1 ps at
+SS, hold -19.4 ps at FF) and the top's hold-cell share (10.31%). Global
+route of the top still runs with `-allow_congestion` (65 overflowing
+edges in `signoff_r9`), which detailed routing clears. The slices' own
+latest clock pins stand 260 ps after their tap against a 225 ps share
+(specification, section 12.3). The changes of `runs/top_tap_estimate_r1.rst`
+address the flat items and the hold-cell share and have not been through
+`make signoff`.
 
 `runs/signoff.csv` is written by sign-off runs with `--record` and holds
-the figures of `signoff_r8`.
+the figures of `signoff_r9`.
 
 The sign-off command is used as installed; no item is open for a fault of
 the command itself. The global router's treatment of the top routing layer
