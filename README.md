@@ -30,12 +30,13 @@ PASS flc_slice: 27 passed` (setup +2.6 ps, hold +2.3 ps, static drop
 hold +0.4 ps, no routing marker, LVS, DRC, the static drop at 1.492%), and
 the run failed only on two pending rows under which nothing failed any
 more. With the two rows removed, as the run asks, the top's sign-off run
-was repeated on the same build (`runs/signoff_r9.rst`, section 6). Flat across both levels, the latest clock pin
-(627.0 ps against 595 ps) and flat setup and hold (-2.1 ps at SS, -19.4 ps
-at FF) miss their targets, and the top's hold cells take 10.31% of its
-cell area against under 10%. Against `signoff_r8` the run regressed on
-that share (8.00%) and on flat hold (-18.6 ps at FF), so it is not
-released; see the section Release below.
+was repeated on the same build (`runs/signoff_r9.rst`, section 6). Flat
+across both levels, the latest clock pin (627.0 ps against 595 ps) and
+flat setup and hold (-2.1 ps at SS, -19.4 ps at FF) miss their targets,
+and the top's hold cells take 10.31% of its cell area against under 10%.
+Against `signoff_r8` the run regressed on that share (8.00%) and on flat
+hold (-18.6 ps at FF), so it is not released; see the section Release
+below.
 
 ## RTL freeze
 
