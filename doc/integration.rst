@@ -318,8 +318,8 @@ built, are written the same way by ``make slice-views``.
 The items below were not checked, or were checked only in part.
 
 * The block is not signed off, and ``signoff/pending`` lists each open item
-  with its figure. In ``signoff_r9`` the slice is signed off and the top
-  passes every item of the sign-off command. Insertion delay and flat
+  with its figure. In ``signoff_r9`` both levels pass the sign-off
+  command (the top in a second run with two stale pending rows removed). Insertion delay and flat
   timing miss their targets, and the top's hold cells exceed their share
   (``signoff_r9``).
 * The kit has no antenna rules, so the antenna check has nothing to judge,
@@ -341,4 +341,7 @@ The items below were not checked, or were checked only in part.
 * Every scan chain was shifted in simulation on the routed levels of
   ``signoff_r7`` (16 chains, 118,667 flops), but no test patterns or fault
   coverage are provided.
-* No set of views has been written from a signed-off database.
+* The views of ``signoff_r9`` come from databases that pass the sign-off
+  command at both levels (the top in a second run with two stale pending
+  rows removed), but the block's own flat targets are not met, so the
+  block is not signed off.

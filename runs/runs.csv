@@ -101,3 +101,5 @@ top_tap_estimate_r1,flc_top,cts,35.73,0,-5.60,45,,,"scratch tree stage from top_
 top_tap_estimate_r1b,flc_top,route,-6.88,,,45,0,,"top_tap_estimate_r1's tree stage routed (three threads, 0 router violations) and extracted with the flow's ECO extraction, read at SS beside signoff_r8's database before its ECO: taps 303.1 to 310.5 ps (348.6 to 366.0), tap spread 7.4 ps (17.4), top registers 507.7 to 548.4 ps (575.4 to 643.5), west column net 1,469.5 ohm (2,507.6 in signoff_r8's sign-off SPEF); no ECO, sign-off or flat timing (runs/top_tap_estimate_r1.rst, section 6)"
 signoff_r9,flc_slice,signoff,2.6,0,2.3,0,0,10698,"make signoff from an empty build in a clean clone at 6932ca5 with nothing pulled in (release run): SIGNOFF PASS flc_slice (27 passed), figures equal to signoff_r8 (runs/signoff_r9.rst)"
 signoff_r9,flc_top,signoff,9.77,0,0.39,65,0,4573.3,"same run: SIGNOFF FAIL with 26 passed, failing only on the pending rows flc_top:slack and flc_top:routing, under which nothing failed; setup +9.8 ps at SS, hold +0.4 ps at FF, no routing marker, static drop 1.492%; own checks pass but the top's hold cells (10.31% against under 10%); flat func setup -2.1 ps at SS, hold -11.5 ps at SS and -19.4 ps at FF (TNS -127.0), insertion 627.0 ps inside u_slice3, spread 92.7 ps, tap spread 17.4 ps (runs/signoff_r9.rst)"
+signoff_r9b,flc_top,signoff,9.77,0,0.39,65,0,4573.3,"signoff_r9's top, signed off again on the same build from the release clone with the pending rows flc_top:slack and flc_top:routing removed as the release run asked: SIGNOFF PASS flc_top (29 passed) with the same figures (runs/signoff_r9.rst, section 6)"
+top_tap_estimate_r1c,flc_top,flat,-8.2,-91.1,-9.0,45,,,"top_tap_estimate_r1's routed top finished without its ECO rounds, signoff run --only parasitics,slack,clocks,electrical and flat timing with signoff_r8's slice: insertion 488.2 to 571.2 ps, spread 83.0 ps, taps 303.4 to 310.7 ps (spread 7.3 ps), setup -8.2 ps at SS at paths the ECO repairs, hold +10.4 ps at SS and -9.0 ps at FF at evict_out_valid; scratch build, not a sign-off run (runs/top_tap_estimate_r1.rst, section 7)"

@@ -69,7 +69,7 @@ mutants and power (342.9 mW) pass. Cell area 4,573.3 um2, wire length
 
 With the two rows removed, as the run asks, ``signoff run -j 8
 signoff/flc_top.toml`` ran again on the same build from the release clone
-(section 6).
+and ended ``SIGNOFF PASS flc_top: 29 passed`` (section 6).
 
 ================================  ======================  ======================
 Figure                            signoff_r8              signoff_r9
@@ -156,4 +156,17 @@ with their manifest (``build/views/MANIFEST.txt``).
 6 Top sign-off with the stale rows removed
 ==========================================
 
-See the closing lines of this record, written once the run ended.
+In the release clone, ``signoff/pending`` lost its rows ``flc_top:slack``
+and ``flc_top:routing`` (the rest unchanged), and ``signoff run -j 8
+signoff/flc_top.toml --out build/signoff/flc_top_rerun`` ran on the same
+build (23:39 to 00:55, beside other runs, so DRC took 4,079 s and the
+clock checks 2,701 s). It ended::
+
+  SIGNOFF PASS flc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+with the same figures as the release run (setup +9.769 ps, hold +0.386
+ps, cell area 4,573.3 um2). ``record`` counts among the 29 here, since the
+run had no ``--record``. Both levels of ``signoff_r9``
+therefore pass the sign-off command. The block is not signed off, since
+the flat insertion delay, flat timing and the top's hold-cell share miss
+their targets (sections 3 and 4).

@@ -187,3 +187,41 @@ block would reach its registers at about 484 to 567 ps, a spread of about
 83 ps, with the top's registers' mean about 7 ps before the slices' mean
 (about 536 ps). The ECO rounds, sign-off and flat timing of this build
 were not run.
+
+7 Flat timing of the routed scratch build
+=========================================
+
+The routed t1e was finished without its ECO rounds (a dry run of
+``make top-done`` had left ``eco.done`` behind, so the rounds were
+skipped), and ``signoff run --only parasitics,slack,clocks,electrical``
+and ``make flat-timing`` (four threads) ran on it with ``signoff_r8``'s
+slice sign-off folder. The top alone read setup -6.9 ps at SS (7
+endpoints in the agent), hold -0.8 ps at FF (2 scan inputs) and 27 pins
+over the slew limit, the state that the ECO rounds repair in
+``signoff_r9`` (-4.5 ps, -5.6 ps and 300 slew misses at the round's 30% margin in its first
+round). Flat, against ``signoff_r9``:
+
+==============================  ====================  ====================
+Figure                          signoff_r9            t1e, no ECO
+==============================  ====================  ====================
+Taps, SS                        349.6 to 366.9 ps     303.4 to 310.7 ps
+Tap spread, SS                  17.4 ps               7.3 ps
+Insertion, SS                   534.3 to 627.0 ps     488.2 to 571.2 ps
+Arrival spread, SS              92.7 ps               83.0 ps
+Arrival spread, FF              68.0 ps               58.9 ps
+func setup, SS                  -2.1 ps               -8.2 ps
+func hold, SS                   -11.5 ps              +10.4 ps
+func hold, FF                   -19.4 ps              -9.0 ps
+==============================  ====================  ====================
+
+The latest pin, the spread and the tap spread now meet their limits,
+with 23.8 ps, 17.0 ps and 12.7 ps to spare. The setup misses are the
+paths that the ECO rounds repair at the top (``u_agent.up_flit[0][45]``,
+-6.9 ps) and slice inputs behind them (``u_slice3``'s ``beat_limit[1]``,
+-8.3 ps). The FF hold misses are the ``evict_out_valid`` registers of
+four slices fed from ``evict_out_ready``, as in ``signoff_r9`` but half as
+large. The top's own sign-off times that input against its own
+registers' mean, where ``signoff_r9`` left +0.4 ps, and flat timing
+against the whole block's, so the top's ECO needs a hold margin there
+that covers the difference. This build is a scratch build without its
+ECO; it is not a sign-off run.

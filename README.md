@@ -30,7 +30,9 @@ PASS flc_slice: 27 passed` (setup +2.6 ps, hold +2.3 ps, static drop
 hold +0.4 ps, no routing marker, LVS, DRC, the static drop at 1.492%), and
 the run failed only on two pending rows under which nothing failed any
 more. With the two rows removed, as the run asks, the top's sign-off run
-was repeated on the same build (`runs/signoff_r9.rst`, section 6). Flat
+on the same build ended `SIGNOFF PASS flc_top: 29 passed`
+(`runs/signoff_r9.rst`, section 6), so both levels pass the sign-off
+command. Flat
 across both levels, the latest clock pin (627.0 ps against 595 ps) and
 flat setup and hold (-2.1 ps at SS, -19.4 ps at FF) miss their targets,
 and the top's hold cells take 10.31% of its cell area against under 10%.
@@ -129,7 +131,8 @@ Release 1.0 has not been made. Its latest run, `signoff_r9`, was `make
 signoff` from an empty build folder in a clean clone at 6932ca5, then
 `make views` on the same build (64 files with their manifest). Against
 `signoff_r8` it closed the top's setup (+9.8 ps against -26.6 ps) and its
-routing marker, took the flat setup from -26.6 to -2.1 ps, the latest
+routing marker (the top passes the sign-off command once its two stale
+pending rows are removed), took the flat setup from -26.6 to -2.1 ps, the latest
 clock pin from 639.3 to 627.0 ps and the flat spread from 109.3 to 92.7
 ps (now within 100 ps), and lowered the top's static drop from 1.755% to
 1.492%. It regressed on the top's hold cells (10.31% of cell area against
@@ -149,8 +152,11 @@ clock wire figures and new clock cells join the fence they stand in. A
 scratch top with these changes on `signoff_r8`'s slice, routed and read
 at SS with the flow's extraction, has its taps at 303.1 to 310.5 ps (7.4
 ps apart) and its own registers at 507.7 to 548.4 ps, and holds 8.70% of
-hold cells before its ECO; its ECO rounds, sign-off and flat timing have
-not been run. The next release run is `make signoff` and `make views` from
+hold cells before its ECO. Without its ECO rounds, its flat timing
+reaches every register at 488.2 to 571.2 ps with a spread of 83.0 ps and
+taps 7.3 ps apart, and misses setup by 8.2 ps at SS (paths the ECO
+repairs) and hold by 9.0 ps at FF (`evict_out_ready`); its ECO rounds
+and sign-off have not been run. The next release run is `make signoff` and `make views` from
 a clean clone of main.
 
 ## State
@@ -169,8 +175,9 @@ both levels, the scan shift simulations of the slice (16 chains, 14,235
 flops) and of the flat top (16 chains, 118,667 flops) and the four-state
 check at both levels pass. They were run by hand on that build beside the
 top's sign-off run, with the Makefile's commands (`runs/signoff_r9.rst`,
-section 3). The top of `signoff_r9` passes every item of the sign-off
-command: setup, hold, slew, capacitance, the clock checks, routing, LVS,
+section 3). The top of `signoff_r9` is signed off by the command in a
+second run on the same build with its two stale pending rows removed
+(`SIGNOFF PASS flc_top: 29 passed`), and passes every item: setup, hold, slew, capacitance, the clock checks, routing, LVS,
 DRC, the static drop, the scan crossings, the levels check, the RTL and
 netlist comparisons, gate-level runs, structure, bench, coverage, mutants
 and power. The bus never crosses a slice, and M7 over the slices carries
