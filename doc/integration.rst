@@ -221,9 +221,10 @@ of each reset is listed below.
 ===============  ===========  =================================  ===================================================
 Reset            Clock        Clears                             After the release
 ===============  ===========  =================================  ===================================================
-``rst_l2_n``     ``clk_l2``   Slices, agent, register file and   The input readies rise 260 ``clk_l2`` edges after
-                              configuration broadcast            the pin register samples the rise, once the
-                                                                 metadata sweep has ended (testbench run
+``rst_l2_n``     ``clk_l2``   Slices, agent, register file and   ``read_in_ready`` rises 259 ``clk_l2`` edges after
+                              configuration broadcast            the pin register samples the rise, and
+                                                                 ``evict_in_ready`` and ``fill_in_ready`` 260, once
+                                                                 the metadata sweep has ended (testbench run
                                                                  ``reset_l2``). Software writes ``CTRL`` and
                                                                  ``META_BASE`` again.
 ``rst_reg_n``    ``clk_reg``  Register port and bridge           An access in flight is abandoned, and a write in
@@ -250,8 +251,8 @@ order:
 3. Wait until ``TOP_STATUS.flush_busy`` reads 0. Every write-back has then
    been accepted on ``meta_req``.
 4. Hold ``rst_l2_n`` low for at least four cycles.
-5. After the release, write ``CTRL`` and ``META_BASE`` again and wait for the
-   input readies.
+5. After the release, write ``CTRL`` and ``META_BASE`` again, and only then
+   let the L2 send requests.
 
 5.3 Read before evict
 ---------------------
@@ -281,9 +282,8 @@ The bus carries no qualifier at this block. Both edges have a budget of
 
 The register map, its fields and the configuration word are specified in the
 Naartjie-FLC interface, section 6, and the four-phase handshake of the
-register port in section 2.2. The port runs on ``clk_reg`` with a budget of
-4.5 ns. An access takes a few ``clk_reg`` cycles, and the number is not
-fixed.
+register port, with the bound on its time to the acknowledge, in section
+2.2. The port runs on ``clk_reg`` with a budget of 4.5 ns.
 
 8 Views
 =======

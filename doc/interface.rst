@@ -23,7 +23,7 @@ synchronous to the rising edge of ``clk_l2``. Every output of the block comes
 from a register through a port buffer. Budgets are the maximum external delay
 (input or output delay) counted from the mean arrival of the clock at the
 level's port registers (the specification, section 12.6). Minimum input delays
-are 0 ps unless a table says otherwise. Payload outputs marked "undefined" have
+are 0 ps unless stated otherwise. Payload outputs marked "undefined" have
 no reset value and carry meaning only while their valid is high.
 
 2 Transfers
@@ -34,10 +34,11 @@ no reset value and carry meaning only while their valid is high.
 
 The L2 streams and the metadata request use valid and ready. A transfer takes
 place at a rising edge at which both are high. A source holds valid and its
-payload stable from the cycle it raises valid until the transfer, and the block
-does the same on its outputs. Ready outputs are registers that reset to zero,
-and the block can lower ready without a transfer. Ready never depends on valid
-in the same cycle.
+payload stable from the cycle it raises valid until the transfer, except while
+``rst_l2_n`` is low (the specification, section 7.2), and the block does the
+same on its outputs. Ready outputs are registers that reset to zero, and the
+block can lower ready without a transfer. Ready never depends on valid in the
+same cycle.
 
 The line streams carry one line as four beats, beat 0 (bytes 0 to 31) first.
 The beats of a line need not be in consecutive cycles. The table below gives
@@ -62,8 +63,10 @@ Stream         Transfers   Fields on every beat  Order and rules
 
 
 Each slice takes one beat per cycle on ``evict_in`` and gives one per cycle on
-``fill_out``, sustained, when the other side of its path is ready. Latencies
-are not part of the interface.
+``fill_out`` when the other side of its path is ready. On ``evict_in`` this
+rate is sustained while the block's misses and write-backs stay within the
+agent's take rate of one flit every two cycles (section 8.5), and beyond it
+``evict_in_ready`` falls. Latencies are not part of the interface.
 
 2.2 Register port
 -----------------
@@ -80,8 +83,10 @@ steps are listed below.
 4. The block lowers ``reg_ack``. The next access starts after ``reg_ack`` is
    low.
 
-Every access is acknowledged, including one to an unmapped address. The time
-to the acknowledge is a few ``clk_reg`` cycles outside resets and is not fixed.
+Every access is acknowledged, including one to an unmapped address. Outside
+resets, with ``clk_l2`` at 909 ps and ``clk_reg`` at 10 ns, ``reg_ack`` rises
+at most 6 ``clk_reg`` cycles after the edge at which the master raises
+``reg_req``. The exact number is not fixed.
 
 2.3 Chains and credits
 ----------------------
@@ -207,17 +212,17 @@ Name                Dir  Width  Clock    Edge  Budget  Reset      Meaning
 4 Ports of flc_slice
 ====================
 
-The ports of ``flc_slice`` are listed below, with the edges of the partition in
-orientation R0. The chain budgets follow the hop split in the specification,
-section 12.4. The
-minimum input delay on chain ports and on ``cfg_word`` and ``rst_l2_n`` is the
-sender's minimum clock-to-pin time at FF less 91 ps, and hold is met inside
-the slice. The L2 stream ports are those of section 3.2 for one slice, with
-widths 1, 26, 5 and 256, on the west edge with a budget of 389 ps.
-The budgets below are those of mode ``func``. In mode ``shift`` the slice's
-SDC (``flow/sdc/flc_slice.sdc``) keeps the same shares of the 10 ns period:
-the chain, configuration, status, reset and scan ports 60% (6 ns) and the L2
-stream ports 30% plus the top's 25 ps (3.025 ns).
+The ports of ``flc_slice`` are listed below, with the edges of the partition
+in orientation R0. The chain budgets follow the hop split in the
+specification, section 12.4. Every input except ``clk_l2`` and the L2 stream
+ports has a minimum input delay of -45.5 ps, which is the sender's hold of
+45.5 ps less 90.9 ps of tap skew, so hold is met inside the slice. The L2
+stream ports are those of section 3.2 for one slice, with widths 1, 26, 5 and
+256, on the west edge with a budget of 389 ps. The budgets below are those of
+mode ``func``. In mode ``shift`` the slice's SDC (``flow/sdc/flc_slice.sdc``)
+keeps the same shares of the 10 ns period: the chain, configuration, status,
+reset and scan ports 60% (6 ns) and the L2 stream ports 30% plus the top's
+25 ps (3.025 ns).
 
 ===================  ===  =====  ======  ======  ======  ==========  ======================================================
 Name                 Dir  Width  Clock   Edge    Budget  Reset       Meaning
@@ -665,7 +670,8 @@ drop dirty lines that the flush has not yet written back, and the flush still
 ends with its markers. Updates already in the pipeline finish before the
 sweep, and evictions and fills waiting at the inputs are applied after it.
 Miss-buffer and tracker entries are kept, so reads waiting on a miss are still
-answered from their fills.
+answered from their fills. A write of ``CMD`` with both bits set runs the
+invalidate and then the flush, so dirty lines are dropped, not written back.
 
 8.9 Configuration and status
 ----------------------------
@@ -700,7 +706,8 @@ Flush before reset  Software stops the eviction streams, waits for the last line
                     flush_busy to fall before it asserts rst_l2_n. Dirty
                     metadata is otherwise lost.
 Single flush        Software writes CMD.flush only while flush_busy is 0.
-After rst_l2_n      Software writes CTRL and META_BASE again.
+After rst_l2_n      Software writes CTRL and META_BASE again. The L2 sends no
+                    request until both are written.
 Reset length        Each reset is held low for at least 4 cycles of its own
                     clock.
 Clock latency       Port budgets count from the mean arrival of clk_l2 at the

@@ -26,8 +26,13 @@ runs at 1.1 GHz (909 ps).
 
 A line is 128 bytes of FP32 or FP16 words and moves as four 256-bit beats.
 Beat 0 holds bytes 0 to 31. Every L2 stream takes or gives one beat per cycle,
-sustained, so each path of a slice moves one line every four cycles. At 96
-slices this is 3.4 TB/s, which matches the 3.3 TB/s peak of the HBM3E stacks.
+so each path of a slice moves one line every four cycles. At 96 slices this is
+3.4 TB/s, which matches the 3.3 TB/s peak of the HBM3E stacks. The rate is
+sustained while the block's misses and write-backs stay within the agent's take
+rate of one flit every two cycles (section 4.2). Beyond it ``evict_in_ready``
+falls. Lines at random addresses on every slice exceed it, because every
+eviction then displaces a dirty victim, which is two write-backs per cycle for
+the block.
 
 The sizes are listed below. Cells are counted in the synthesized netlist
 before port buffers, hold buffers and the clock tree (``logic_cells``). The
@@ -201,10 +206,12 @@ Read lookup        Answers on ``read_out`` with the size, or takes a miss-buffer
                    entry and sends a miss
 =================  ==================================================================
 
-Allocation takes an empty way first, else the least recently used one. A dirty
-victim is written back with a line mask that has a bit for each dirty line. A
-fill that installs nothing does not allocate, write or write back. At full rate
-on both paths each way needs at most three accesses in four cycles.
+Allocation takes an empty way first, else the least recently used one. A read
+hit, an eviction update and a fill that installs a line make their way the most
+recently used. A dirty victim is written back with a line mask that has a bit
+for each dirty line. A fill that installs nothing does not allocate, write or
+write back. At full rate on both paths each way needs at most three accesses in
+four cycles.
 
 A new read is taken only when a miss-buffer entry, a hit-queue slot and two
 down-queue slots are free. A read that hits leaves ``read_out`` with its size
@@ -432,14 +439,22 @@ one set per cycle. ``evict_in_ready``, ``fill_in_ready`` and ``read_in_ready``
 stay low until the sweep has ended. The sequence measured in the testbench is
 given below, with the pin register sampling the change at edge 0.
 
-=========================================  ====================
-Event                                      ``clk_l2`` edge
-=========================================  ====================
-Top logic reset, ``meta_rsp_ready`` low    2 after the fall
-Slice logic reset, every input ready low   3 after the fall
-Slice logic runs, sweep starts             3 after the rise
-Input readies high                         260 after the rise
-=========================================  ====================
+=============================================  ====================
+Event                                          ``clk_l2`` edge
+=============================================  ====================
+Top logic reset, ``meta_rsp_ready`` low        2 after the fall
+Slice logic reset, every input ready low       3 after the fall
+Slice logic runs, sweep starts                 3 after the rise
+``read_in_ready`` high                         259 after the rise
+``evict_in_ready`` and ``fill_in_ready`` high  260 after the rise
+=============================================  ====================
+
+``read_in_ready`` is registered from the sequencer's next state, so it rises
+one edge before the other two.
+
+The first beat that each stream takes after the reset is beat 0 of a line, so
+a source starts a cut line again, and it may lower valid while ``rst_l2_n`` is
+low.
 
 An invalidate command runs the same sweep with the input readies low and drops
 dirty metadata. Updates already in the pipeline finish first, and evictions
@@ -564,8 +579,9 @@ The H-tree is a script of placed buffers and routed nets. It runs from the
 the middle channel to the centre line of each column, and on M7 over the
 partitions to the channels between rows 1 and 2 and between rows 3 and 4,
 where it splits to the eight partition centres. No buffer stands over a
-partition. The tree's nets have double width and spacing, and over the
-partitions they are the only wires on M7, since the bus stays in the spine.
+partition. The tree's nets are routed at triple width (0.096 um on M6 and
+M7) with 0.072 um spacing, and over the partitions they are the only wires on
+M7, since the bus stays in the spine.
 The slice's clock buffers are LVT. The H-tree's buffers and the top's own
 clock gates, leaf drivers and subtree buffers are SLVT, since in LVT the
 routed taps left no room for the slice's tree under 595 ps (section 12.3).
@@ -812,10 +828,9 @@ Receiver, pin to register  40%    364 ps
 
 The slice's flit and credit ports therefore have a maximum input and output
 delay of 545 ps (60% of the period), with the 30 ps uncertainty on top. Hold
-on a hop is met inside the receiving slice. The minimum input delay on chain
-inputs is the sender's minimum clock-to-pin time at FF, from the slice's placed
-FF timing view (0 ps until that view exists), less the 91 ps skew. The same
-split applies to ``cfg_word``, ``rst_l2_n`` and ``status_word``.
+on a hop is met inside the receiving slice, and the minimum input delay on
+chain inputs is -45.5 ps (section 12.8). The same split applies to
+``cfg_word``, ``rst_l2_n`` and ``status_word``.
 
 12.5 Port budgets
 -----------------

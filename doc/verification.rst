@@ -43,7 +43,8 @@ configuration runs the same bench without ``corners``.
      - Findings
    * - ``workload``
      - Every source offering and every sink ready on all eight slices, mixed
-       FP32, FP16 and raw lines. Every slice must take an ``evict_in`` beat
+       FP32, FP16 and raw lines of two tags in 64 sets per slice, which the
+       metadata cache holds. Every slice must take an ``evict_in`` beat
        and give a ``fill_out`` beat in each cycle of a window of 2,400
        cycles. Prints ``FIGURE l2_beat_rate_pct`` over the window, and gives
        the activity for power.
@@ -114,13 +115,14 @@ configuration runs the same bench without ``corners``.
 
 The figures measured by the runs are listed below.
 
-==========================  ==========  ===========================================
-Figure                      Value       Source
-==========================  ==========  ===========================================
-``l2_beat_rate_pct``        100.00      ``+test=workload``, first full-size RTL
-Input readies after reset   260 cycles  Simulation of ``flc_top``, first full-size RTL
-Twelve runs, together       12.5 s      ``signoff run --only bench``, ``rtl_simulation_s``
-==========================  ==========  ===========================================
+=================================  ==========  ===========================================
+Figure                             Value       Source
+=================================  ==========  ===========================================
+``l2_beat_rate_pct``               100.00      ``+test=workload``, first full-size RTL
+``read_in_ready`` after reset      259 cycles  Simulation of ``flc_top``, frozen RTL
+Other input readies after reset    260 cycles  Simulation of ``flc_top``, frozen RTL
+Twelve runs, together              12.5 s      ``signoff run --only bench``, ``rtl_simulation_s``
+=================================  ==========  ===========================================
 
 3 Reference model and vectors
 =============================
@@ -511,9 +513,8 @@ Each of those reads, forwards, writes and commits as in the design, before any
 zero step writes a set, so every metadata write, flit, read answer and tracker
 pop is the same and comes in the same cycle. What changes is that the input
 readies rise up to three cycles earlier after an invalidate command. The
-specification fixes the sweep only after a reset (input readies high 260
-cycles after the rise), when the pipeline is empty and the mutant changes
-nothing. For a command it requires only that updates already in the pipeline
-finish first, which they still do, and latencies are not part of the
-interface. A port check could tell the mutant apart only by fixing that
-latency, so none was added.
+specification fixes the sweep only after a reset, when the pipeline is empty
+and the mutant changes nothing. For a command it requires only that updates
+already in the pipeline finish first, which they still do, and latencies are
+not part of the interface. A port check could tell the mutant apart only by
+fixing that latency, so none was added.

@@ -72,9 +72,9 @@ if {$mode eq "func"} {
 #                  receiver pin to register 0.4 T
 #                  input delay  = 0.4 T + 0.1 T + 0.1 T = 0.6 T  (545 ps)
 #                  output delay = T - 0.4 T             = 0.6 T  (545 ps)
-#   chain hold     the sender holds its pin 45 ps (5% of 909 ps) past its
+#   chain hold     the sender holds its pin 45.5 ps (5% of 909 ps) past its
 #                  clock (output -min), the receiver takes that less the
-#                  91 ps skew, so its input -min is -45 ps and hold on the
+#                  91 ps skew, so its input -min is -45.5 ps and hold on the
 #                  hop is met inside the receiving slice, in both modes.
 #   cfg, status,   single-cycle like a chain hop, since the broadcast and
 #   reset, scan    status registers sit in the spine one channel away.

@@ -58,7 +58,7 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained beats per cycle, every slice, both directions | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r9` |
+| Sustained beats per cycle, every slice, both directions, while misses and write-backs stay within the agent's one flit every two cycles | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r9` |
 | Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,069 (2.1 times the estimate, passes `size`) | `signoff_r9` |
 | Top cells (`synth_cells`) | estimate 13,000 | 13,263, `size` passes | `signoff_r9` |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS within -45 ps | 0 (worst +16.1 ps) | `runs/slice_grt_r4.rst`, 2df0664 |
