@@ -65,11 +65,14 @@ module flc_evict_tracker
   // ==========================================================================
 
   // The slot that pops this cycle is left out, so a read registered now
-  // never waits on an eviction whose metadata is already written.
+  // never waits on an eviction whose metadata is already written. The slot
+  // being pushed is compared on its incoming address, so a read taken with
+  // the eviction's first beat still waits for it.
   always_comb
     for (int i = 0; i < DEPTH; i++) begin
       pop_vector[i] = pop && (read_ptr == PTR_W'(i));
-      look_match[i] = valid[i] && !pop_vector[i] && (addr[i] == look_addr);
+      look_match[i] = (valid[i] && !pop_vector[i] && (addr[i] == look_addr))
+                   || (push && (write_ptr == PTR_W'(i)) && (push_addr == look_addr));
     end
 
   // ==========================================================================

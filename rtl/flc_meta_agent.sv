@@ -197,11 +197,12 @@ module flc_meta_agent
   assign stage_open   = !stage_valid;
 
   // A marker is recorded only with both request registers empty, so every
-  // flit ahead of it from its column has been accepted on meta_req.
+  // flit ahead of it from its column has been accepted on meta_req. The
+  // other column is held back while a marker waits at a head, because its
+  // flits would otherwise keep the registers busy and stall the marker.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_can_take
     assign can_take[c] = stage_open
-                         && ((head_miss[c] && any_free)
-                             || head_writeback[c]
+                         && ((((head_miss[c] && any_free) || head_writeback[c]) && !head_marker[1-c])
                              || (head_marker[c] && !meta_req_valid));
   end
 

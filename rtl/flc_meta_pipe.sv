@@ -263,6 +263,10 @@ module flc_meta_pipe
   logic        hq_room;
   logic        ram_busy;
   logic        decide_any;
+  logic        lower_wait;
+  logic        lower_take;
+  logic [5:0]  lower_age;
+  logic        evict_defer;
 
   always_comb begin
     room_one = claimed <= 5'd7;
@@ -286,7 +290,7 @@ module flc_meta_pipe
       decide_zero = zero_req;
     else if (fill_held && !fill_issued && !ram_busy)
       decide_fill = 1'b1;
-    else if (md_held && room_one && !ram_busy)
+    else if (md_held && room_one && !ram_busy && !evict_defer)
       decide_evict = 1'b1;
     else if (marker_req && room_one)
       decide_marker = 1'b1;
@@ -300,6 +304,25 @@ module flc_meta_pipe
     decide_any = decide_zero || decide_fill || decide_evict || decide_marker
               || decide_flush || decide_replay || decide_read;
   end
+
+  // Eviction updates are held back once a marker, flush step, re-lookup or
+  // read has waited 64 cycles for them, until one of those is chosen.
+  // Otherwise a steady stream of evictions takes every down-queue slot
+  // that frees. A read counts only while nothing but slots and priority
+  // holds it, so an eviction it waits on is never held back.
+  assign lower_wait = marker_req || flush_req || mb_replay_req
+                   || (head_valid && !head_blocked && mb_room && hq_room);
+  assign lower_take = decide_marker || decide_flush || decide_replay || decide_read;
+
+  always_ff @(posedge clk)
+    if (!rst_n || !lower_wait || lower_take) begin
+      lower_age   <= 6'd0;
+      evict_defer <= 1'b0;
+    end else begin
+      lower_age <= lower_age + 6'd1;
+      if (lower_age == 6'd63)
+        evict_defer <= 1'b1;
+    end
 
   // Down-queue slots held by queued flits, waiting misses and ops in flight.
   // Kept as a register so the arbiter compares a count instead of adding.

@@ -73,15 +73,22 @@ module flc_reg_bridge (
 
   bridge_state_t state;
   logic          ack_l2;
+  logic          again;
+  logic          held;
 
-  // A register file reset while BUSY loses the access, so the bridge goes
-  // back to IDLE and issues the held request again once ready returns.
-  // A done in the cycle that rf_req is high belongs to an abandoned access
-  // and is ignored.
+  // A register file reset at any point of an access, until the request is
+  // seen to fall, sends the bridge back to IDLE. The access is then issued
+  // again from the captured request once ready returns, even if the master
+  // has since let go, because its acknowledge may already be on the way to
+  // reg_ack. Only an access whose request is still held since it was taken
+  // raises the acknowledge again. A done in the cycle that rf_req is high
+  // belongs to an abandoned access and is ignored.
   always_ff @(posedge clk_l2) begin
     if (!l2_rst_n) begin
       state      <= BRIDGE_IDLE;
       ack_l2     <= 1'b0;
+      again      <= 1'b0;
+      held       <= 1'b0;
       rf_req     <= 1'b0;
       rf_write   <= 1'b0;
       rf_addr    <= '0;
@@ -89,18 +96,27 @@ module flc_reg_bridge (
       port_rdata <= '0;
     end else begin
       rf_req <= 1'b0;
+      if (!req_l2) begin
+        held <= 1'b0;
+      end
       case (state)
         BRIDGE_IDLE: begin
-          if (req_l2 && ready_l2) begin
+          if (again && ready_l2) begin
+            rf_req <= 1'b1;
+            again  <= 1'b0;
+            state  <= BRIDGE_BUSY;
+          end else if (req_l2 && ready_l2) begin
             rf_req   <= 1'b1;
             rf_write <= port_write;
             rf_addr  <= port_addr;
             rf_wdata <= port_wdata;
+            held     <= 1'b1;
             state    <= BRIDGE_BUSY;
           end
         end
         BRIDGE_BUSY: begin
           if (!ready_l2) begin
+            again <= 1'b1;
             state <= BRIDGE_IDLE;
           end else if (rf_done && !rf_req) begin
             port_rdata <= rf_rdata;
@@ -108,12 +124,23 @@ module flc_reg_bridge (
           end
         end
         BRIDGE_HOLD: begin
-          ack_l2 <= 1'b1;
-          state  <= BRIDGE_ACK;
+          if (!ready_l2) begin
+            again <= 1'b1;
+            state <= BRIDGE_IDLE;
+          end else if (held) begin
+            ack_l2 <= 1'b1;
+            state  <= BRIDGE_ACK;
+          end else begin
+            state <= BRIDGE_IDLE;
+          end
         end
         BRIDGE_ACK: begin
           if (!req_l2) begin
             ack_l2 <= 1'b0;
+            state  <= BRIDGE_IDLE;
+          end else if (!ready_l2) begin
+            ack_l2 <= 1'b0;
+            again  <= 1'b1;
             state  <= BRIDGE_IDLE;
           end
         end
