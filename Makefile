@@ -42,8 +42,10 @@ SIM_DIR   = build/sim
 SIM_RTL   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
 SIM_TESTS = $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1].split()[0] for a in json.load(open('design.json'))['bench']['plusargs']))")
-# The sign-off bench takes twelve runs, so the flush restart runs here only.
-SIM_TESTS += flush_restart
+# The sign-off bench takes twelve runs within its time limit, so the flush
+# restart, the full CTRL sweep across rst_l2_n and the eviction load runs
+# are run here only.
+SIM_TESTS += flush_restart register_resets evict_load_reads evict_load_flush marker_column
 
 .PHONY: sim sim-build
 sim-build:
@@ -168,9 +170,10 @@ ci-layout: slice-check
 # the sign-off command on each level and the own checks. Builds stop at
 # the first failure. The checks all run, and any failure fails the target.
 # The slice's sign-off run stands beside the top's flow, which needs only
-# the slice's views. The top's sign-off run and the own checks follow one
-# after the other, since side by side they needed more than 48 GB
-# (runs/top_full_r2.rst).
+# the slice's views. The top's sign-off run, the layout checks and the
+# hand-off views then run side by side, as they were run by hand beside
+# signoff_r9's top run within 48 GB, and flat timing follows, since it
+# reads the sign-off run's parasitics.
 .PHONY: signoff signoff-build signoff-checks own-checks own-checks-layout flat-timing
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
@@ -184,9 +187,12 @@ signoff:
 	$(MAKE) top-done || built=0; \
 	if [ $$built -eq 1 ]; then \
 	  wait $$slice_run || status=1; \
+	  $(MAKE) own-checks-layout > build/signoff/own_checks.log 2>&1 & checks_run=$$!; \
+	  $(MAKE) views > build/signoff/views.log 2>&1 & views_run=$$!; \
 	  signoff run signoff/flc_top.toml $(SIGNOFF_FLAGS) --out build/signoff/flc_top || status=1; \
-	  $(MAKE) own-checks-layout > build/signoff/own_checks.log 2>&1 || status=1; \
 	  $(MAKE) flat-timing || status=1; \
+	  wait $$checks_run || status=1; \
+	  wait $$views_run || { echo "signoff: make views failed (build/signoff/views.log)"; status=1; }; \
 	  cat build/signoff/own_checks.log; \
 	else \
 	  wait $$slice_run; \
