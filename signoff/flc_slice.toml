@@ -79,3 +79,6 @@ reason = "each of the 16 scan chains ends in a negative-level lockup latch ahead
 [power]
 mode     = "func"
 workload = "test=workload"
+# SRAM power for IR analysis at 1.1 GHz, from the requirements
+macro_mw.fakeram7_64x256 = 4.0
+macro_mw.fakeram_256x64  = 2.5
