@@ -33,6 +33,10 @@ SLICE_ECO_FROM         ?= base
 SLICE_ECO_VARIANT      ?= eco
 SLICE_ECO_SETUP_MARGIN ?= 3
 SLICE_ECO_HOLD_MARGIN  ?= 6
+# Removing a buffer on the routed slice stopped the round on GRT-0703 (a
+# route that reaches no pin position), as rebuffering did on the top, so
+# the slice's ECO keeps its buffers and repairs setup without removing any.
+SLICE_ECO_SETUP_ARGS   ?= -skip_buffer_removal
 
 TOP_ECO_FROM           ?= base
 TOP_ECO_VARIANT        ?= eco
@@ -149,11 +153,13 @@ slice-eco-ties:
 	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # timing repair on the routed slice, see eco_route above
+slice-eco: export FLC_SETUP_REPAIR_ARGS = $(SLICE_ECO_SETUP_ARGS)
 slice-eco:
 	$(call eco_route,$(SLICE_FLOW),build/flc_slice/results/asap7/flc_slice,$(SLICE_ECO_FROM),$(SLICE_ECO_VARIANT),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN))
 
 # one round on the routed base database, and the finish after the rounds
 SLICE_ECO_TAG ?= eco
+slice-eco-round: export FLC_SETUP_REPAIR_ARGS = $(SLICE_ECO_SETUP_ARGS)
 slice-eco-round:
 	$(call eco_repair,$(SLICE_FLOW),build/flc_slice/results/asap7/flc_slice,base,base,$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_TAG))
 
