@@ -113,6 +113,8 @@ module flc_tb;
   bit          evict_over_read;
   bit          rsp_hold;
   bit          sinks_wait_valid;
+  int          read_at_beat;
+  logic [7:0]  evict_slices;
   bit          trace;
 
   // configuration as the bench believes it
@@ -144,9 +146,14 @@ module flc_tb;
   logic [25:0] recent       [8][RECENT];
   int          recent_count [8];
 
+  // cycles of the last eviction's beats and of the last read taken
+  longint      evict_beat_at [8][4];
+  longint      read_taken_at [8];
+
   // expected sizes by {slice, line address}
   logic [4:0]  exp_size   [logic [28:0]];
   logic [31:0] ever_sizes [logic [28:0]];
+  longint      evicted_at [logic [28:0]];
 
   // counts since the last clk_l2 reset
   int          lines_compressed [8];
@@ -179,6 +186,7 @@ module flc_tb;
   int          l2_high_cycles;
   int          reg_low_cycles;
   longint      last_progress;
+  realtime     l2_reset_time;
 
   // previous cycle's output handshake state, for stability checks
   logic [7:0]        evict_out_stall;
@@ -310,6 +318,16 @@ module flc_tb;
   // a read must not be taken ahead of an eviction of its line that is offered but not started
   function automatic bit eviction_waiting(input int s, input logic [25:0] addr);
     return ev_busy[s] && ev_beat[s] == 0 && ev_cur[s].addr == addr;
+  endfunction
+
+  // a directed read is offered with beat read_at_beat of the last queued eviction of its line
+  function automatic bit at_read_beat(input int s, input logic [25:0] addr);
+    return ev_busy[s] && ev_queue[s].size() == 0 && ev_cur[s].addr == addr && ev_beat[s] == read_at_beat;
+  endfunction
+
+  // lines that have left evict_out since the last clk_l2 reset
+  function automatic int lines_out(input int s);
+    return lines_compressed[s] + lines_raw[s];
   endfunction
 
   function automatic bit slices_idle_sources();
@@ -488,12 +506,23 @@ module flc_tb;
             found = i;
         if (found < 0) begin
           string wanted;
+          bit    early;
           wanted = "none outstanding";
+          early = 0;
           foreach (rd_pending[s][i])
-            if (rd_pending[s][i].addr == read_out_addr[s])
+            if (rd_pending[s][i].addr == read_out_addr[s]) begin
               wanted = $sformatf("size mask %h", rd_pending[s][i].sizes);
+              early = early || lines_out(s) < rd_pending[s][i].after_line;
+            end
+          if (early)
+            fail($sformatf("slice %0d read_out addr %h size %0d left before the eviction of its line taken with or before the read had left evict_out, expected %s after it",
+                           s, read_out_addr[s], read_out_size[s], wanted));
           fail($sformatf("slice %0d read_out addr %h size %0d, expected %s", s, read_out_addr[s], read_out_size[s], wanted));
         end
+        // a read taken with or after an eviction's first beat leaves after its last beat
+        if (lines_out(s) < rd_pending[s][found].after_line)
+          fail($sformatf("slice %0d read_out addr %h left before the eviction of its line taken with or before the read had left evict_out",
+                         s, read_out_addr[s]));
         rd_pending[s].delete(found);
         if (trace)
           $display("%0d: slice %0d read_out %h size %0d", cycle, s, read_out_addr[s], read_out_size[s]);
@@ -502,6 +531,7 @@ module flc_tb;
 
       // eviction stream
       if (evict_in_valid[s] && evict_in_ready[s]) begin
+        evict_beat_at[s][ev_beat[s]] = cycle;
         if (ev_beat[s] == 0) begin
           evict_item_t item;
           logic [28:0] key;
@@ -514,6 +544,7 @@ module flc_tb;
           key = key_of(s, item.addr);
           exp_size[key] = item.size;
           ever_sizes[key] = (ever_sizes.exists(key) ? ever_sizes[key] : 32'h0) | (32'd1 << item.size);
+          evicted_at[key] = cycle;
           foreach (rd_pending[s][i])
             if (rd_pending[s][i].addr == item.addr)
               rd_pending[s][i].sizes |= 32'd1 << item.size;
@@ -535,7 +566,12 @@ module flc_tb;
         item.addr = rd_cur[s];
         item.sizes = 32'd1 << size_of(s, rd_cur[s]);
         item.cycle = int'(cycle);
+        item.after_line = 0;
+        foreach (ev_expect[s][i])
+          if (ev_expect[s][i].addr == item.addr)
+            item.after_line = lines_out(s) + i + 1;
         rd_pending[s].push_back(item);
+        read_taken_at[s] = cycle;
         rd_busy[s] = 0;
         if (turn_watch[s] && item.addr[25:2] == turn_entry[s])
           turn_start[s] = column_requests[s / 4];
@@ -635,7 +671,7 @@ module flc_tb;
             ev_cur[s] = ev_queue[s].pop_front();
             ev_busy[s] = 1;
           end
-        end else if (evict_on && chance(evict_src_pct)) begin
+        end else if (evict_on && evict_slices[s] && chance(evict_src_pct)) begin
           logic [25:0] addr;
           for (int tries = 0; tries < 8 && !ev_busy[s]; tries++) begin
             addr = gen_addr(s);
@@ -673,7 +709,7 @@ module flc_tb;
       // read source
       if (!rd_busy[s]) begin
         if (rd_queue[s].size() != 0) begin
-          if (!eviction_waiting(s, rd_queue[s][0])) begin
+          if (read_at_beat >= 0 ? at_read_beat(s, rd_queue[s][0]) : !eviction_waiting(s, rd_queue[s][0])) begin
             rd_cur[s] = rd_queue[s].pop_front();
             rd_busy[s] = 1;
           end
@@ -927,6 +963,7 @@ module flc_tb;
   task automatic reset_l2(input int cycles);
     @(negedge clk_l2);
     rst_l2_n = 1'b0;
+    l2_reset_time = $realtime;
     repeat (cycles) @(negedge clk_l2);
     rst_l2_n = 1'b1;
     cfg_compress_en = 1'b1;
@@ -1051,6 +1088,8 @@ module flc_tb;
     evict_over_read = 0;
     rsp_hold = 0;
     sinks_wait_valid = 0;
+    read_at_beat = -1;
+    evict_slices = 8'hFF;
   endtask
 
   // ================================================================ tests
@@ -1149,20 +1188,24 @@ module flc_tb;
     wait_accepting();
 
     case (test_name)
-      "workload":      test_workload();
-      "reset_l2":      test_reset_l2();
-      "reset_reg":     test_reset_reg();
-      "registers":     test_registers();
-      "misses":        test_misses();
-      "mshr":          test_mshr();
-      "collide":       test_collide();
-      "fill_written":  test_fill_written();
-      "flush":         test_flush();
-      "flush_restart": test_flush_restart();
-      "lines":         test_lines();
-      "backpressure":  test_backpressure();
-      "corners":       test_corners();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "reset_l2":         test_reset_l2();
+      "reset_reg":        test_reset_reg();
+      "registers":        test_registers();
+      "misses":           test_misses();
+      "mshr":             test_mshr();
+      "collide":          test_collide();
+      "fill_written":     test_fill_written();
+      "flush":            test_flush();
+      "flush_restart":    test_flush_restart();
+      "register_resets":  test_register_resets();
+      "evict_load_reads": test_evict_load_reads();
+      "evict_load_flush": test_evict_load_flush();
+      "marker_column":    test_marker_column();
+      "lines":            test_lines();
+      "backpressure":     test_backpressure();
+      "corners":          test_corners();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
     drain("end of test");

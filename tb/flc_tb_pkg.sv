@@ -26,6 +26,7 @@ package flc_tb_pkg;
     logic [25:0] addr;
     logic [31:0] sizes;
     int          cycle;
+    int          after_line;
   } read_item_t;
 
   typedef struct {

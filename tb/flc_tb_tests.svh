@@ -239,6 +239,113 @@ task automatic test_registers();
   join
   reg_expect(REG_ID, FLC_ID_VALUE, "identity after both resets");
   wait_accepting();
+
+  // CTRL across rst_l2_n, every tenth offset
+  reset_access_sweep(120, 10);
+endtask
+
+// ---------------------------------------------------------------- CTRL access across rst_l2_n
+// CTRL is written with 0x15, or read after such a write, and rst_l2_n is
+// asserted offset cycles after reg_req rises. A write whose reg_ack rises
+// after the register file has taken the reset must stand, and one that has
+// finished before the pin register samples the reset must be undone by it.
+// A read's data crosses to clk_reg ahead of its acknowledge, so only a read
+// whose reg_ack rises more than READ_CROSSING_NS after the register file's
+// reset must return the state after it. A read acknowledged before the pin
+// register samples the reset returns the state before it.
+localparam logic [31:0] CTRL_TRIAL       = 32'h0000_0015;
+localparam real         READ_CROSSING_NS = 23.0;
+
+task automatic access_across_reset(input bit write, input int offset, inout int late, inout int early);
+  logic [31:0] value;
+  logic [31:0] settled;
+  bit          aborted;
+  realtime     acked;
+  realtime     finished;
+  realtime     sampled;
+  realtime     applied;
+
+  if (!write)
+    reg_write_word(REG_CTRL, CTRL_TRIAL);
+  fork
+    begin
+      reg_access(write, REG_CTRL, CTRL_TRIAL, value, aborted);
+      finished = $realtime;
+      if (aborted)
+        fail("register access cut short without rst_reg_n");
+    end
+    begin
+      @(posedge reg_req);
+      l2_wait(offset);
+      reset_l2(4);
+    end
+    begin
+      @(posedge reg_ack);
+      acked = $realtime;
+    end
+  join
+
+  // the pin register samples at the next rising edge, the register file two edges later
+  sampled = l2_reset_time + low_ns;
+  applied = sampled + 2.0 * period_ns;
+  wait_accepting();
+  reg_read_word(REG_CTRL, settled);
+
+  if (write) begin
+    if (acked > applied) begin
+      late++;
+      if (settled !== CTRL_TRIAL)
+        fail($sformatf("CTRL write acknowledged %0.1f ns after the register file's reset (rst_l2_n %0d cycles after reg_req) did not stand, CTRL reads %h",
+                       acked - applied, offset, settled));
+    end else if (finished < sampled) begin
+      early++;
+      if (settled !== CTRL_RESET)
+        fail($sformatf("CTRL write finished before rst_l2_n (%0d cycles after reg_req) left CTRL at %h after the reset",
+                       offset, settled));
+    end else if (settled !== CTRL_TRIAL && settled !== CTRL_RESET)
+      fail($sformatf("CTRL write across rst_l2_n (%0d cycles after reg_req) left CTRL at %h", offset, settled));
+  end else begin
+    if (acked > applied + READ_CROSSING_NS) begin
+      late++;
+      if (value !== CTRL_RESET)
+        fail($sformatf("CTRL read acknowledged %0.1f ns after the register file's reset (rst_l2_n %0d cycles after reg_req) returned %h, not the value after the reset %h",
+                       acked - applied, offset, value, CTRL_RESET));
+    end else if (acked < sampled) begin
+      early++;
+      if (value !== CTRL_TRIAL)
+        fail($sformatf("CTRL read acknowledged before rst_l2_n (%0d cycles after reg_req) returned %h, expected %h",
+                       offset, value, CTRL_TRIAL));
+    end else if (value !== CTRL_TRIAL && value !== CTRL_RESET)
+      fail($sformatf("CTRL read across rst_l2_n (%0d cycles after reg_req) returned %h", offset, value));
+    if (settled !== CTRL_RESET)
+      fail($sformatf("CTRL read across rst_l2_n (%0d cycles after reg_req) left CTRL at %h after the reset", offset, settled));
+  end
+
+  if (settled !== CTRL_RESET)
+    reg_write_word(REG_CTRL, CTRL_RESET);
+endtask
+
+task automatic reset_access_sweep(input int last, input int step);
+  int late;
+  int early;
+  int trials;
+  for (int write = 1; write >= 0; write--) begin
+    late = 0;
+    early = 0;
+    trials = 0;
+    for (int offset = 0; offset <= last; offset += step) begin
+      access_across_reset(1'(write), offset, late, early);
+      trials++;
+    end
+    $display("CTRL %s across rst_l2_n at offsets 0 to %0d: %0d after the register file's reset, %0d before the reset, %0d between",
+             write ? "write" : "read", last, late, early, trials - late - early);
+    if (late == 0 || early == 0)
+      fail($sformatf("CTRL %s sweep across rst_l2_n did not reach both sides of the reset", write ? "write" : "read"));
+  end
+endtask
+
+task automatic test_register_resets();
+  reset_access_sweep(120, 1);
 endtask
 
 // ---------------------------------------------------------------- metadata misses
@@ -402,6 +509,53 @@ task automatic test_collide();
   mem_jitter = 20;
   held_reads(0);
   held_reads(1);
+
+  // round, beat of the read, evict_out held, paired evictions
+  read_beside_eviction(0, 0, 0, 0);
+  read_beside_eviction(1, 1, 0, 0);
+  read_beside_eviction(2, 2, 0, 0);
+  read_beside_eviction(3, 3, 0, 0);
+  read_beside_eviction(4, 0, 1, 0);
+  read_beside_eviction(5, 1, 1, 0);
+  read_beside_eviction(6, 0, 0, 1);
+  read_beside_eviction(7, 1, 0, 1);
+endtask
+
+// ---------------------------------------------------------------- read beside an eviction of its line
+// Line X has left evict_out with size 13. A new eviction of X with size 15
+// then starts, and a read of X is taken together with the given beat of it.
+// The read must leave with 15, after the new line's last beat. In a held
+// round evict_out stays stopped for 100 cycles after the beats are in, and in
+// a paired round an eviction of X with size 14 goes right ahead of the new one.
+function automatic logic [25:0] beside_addr(input int round, input int s);
+  return {16'(16'h5000 + round), 8'(40 + 16 * s + round), 2'(round % 4)};
+endfunction
+
+task automatic read_beside_eviction(input int round, input int beat, input bit held, input bit paired);
+  for (int s = 0; s < 8; s++)
+    ev_queue[s].push_back(sized_line(beside_addr(round, s), 13));
+  drain($sformatf("read beside eviction %0d, first line", round));
+
+  if (held)
+    evict_sink_pct = 0;
+  read_at_beat = beat;
+  for (int s = 0; s < 8; s++) begin
+    if (paired)
+      ev_queue[s].push_back(sized_line(beside_addr(round, s), 14));
+    ev_queue[s].push_back(sized_line(beside_addr(round, s), 15));
+    rd_queue[s].push_back(beside_addr(round, s));
+  end
+  wait_sources();
+  read_at_beat = -1;
+  for (int s = 0; s < 8; s++)
+    if (read_taken_at[s] != evict_beat_at[s][beat])
+      fail($sformatf("read beside eviction %0d: slice %0d took the read at cycle %0d and beat %0d at cycle %0d",
+                     round, s, read_taken_at[s], beat, evict_beat_at[s][beat]));
+  if (held) begin
+    l2_wait(100);
+    evict_sink_pct = 100;
+  end
+  drain($sformatf("read beside eviction %0d", round));
 endtask
 
 // ---------------------------------------------------------------- fills against written lines
@@ -1083,4 +1237,127 @@ task automatic test_corners();
   sizes_from_memory();
   replace_sets(1);
   check_counters("corners", 7);
+endtask
+
+// ---------------------------------------------------------------- eviction load
+// The loaded slices evict a new line in every four cycles at random addresses
+// over 64 tags and all 256 sets, so once the sets are full every eviction
+// writes back a dirty victim and the chains stay full. The agent takes one
+// flit in two cycles and the stations alternate, so the northmost slice of a
+// column sends one flit in 32 cycles. A miss there waits behind at most 24
+// flits (its down queue and the station inputs on its way), about 800
+// cycles, and READ_BOUND adds room for queue slots, memory and the fill. A
+// walk of 256 steps of up to two write-backs, beside the victims, takes
+// about 25,000 cycles at that rate, and FLUSH_BOUND is about three times
+// that. A column without dirty lines sends only its markers and misses, so
+// MARKER_BOUND is short.
+localparam int LOAD_START   = 6000;
+localparam int READ_BOUND   = 4000;
+localparam int FLUSH_BOUND  = 80000;
+localparam int MARKER_GAP   = 2000;
+localparam int MARKER_BOUND = 1000;
+
+function automatic logic [25:0] absent_addr(input int s);
+  return {16'(16'h7000 + s), 8'(60 + 8 * s), 2'(s % 4)};
+endfunction
+
+task automatic eviction_load(input logic [7:0] slices);
+  mem_latency = 20;
+  mem_jitter = 40;
+  tag_count = 64;
+  set_count = 256;
+  evict_slices = slices;
+  traffic(1, 0, 0);
+  l2_wait(LOAD_START);
+endtask
+
+// one read of an absent line in each given slice, measured from its offer
+task automatic reads_under_load(input string where, input logic [7:0] slices, input int bound);
+  logic [7:0] waiting;
+  longint     offered;
+  string      late;
+
+  for (int s = 0; s < 8; s++)
+    if (slices[s])
+      rd_queue[s].push_back(absent_addr(s));
+  offered = cycle;
+  waiting = slices;
+  while (waiting != 8'h00) begin
+    @(negedge clk_l2);
+    for (int s = 0; s < 8; s++)
+      if (waiting[s] && !rd_busy[s] && rd_queue[s].size() == 0 && rd_pending[s].size() == 0) begin
+        $display("%s: slice %0d read left after %0d cycles", where, s, cycle - offered);
+        waiting[s] = 1'b0;
+      end
+    if (cycle - offered > bound) begin
+      late = "";
+      for (int s = 0; s < 8; s++)
+        if (waiting[s])
+          late = {late, $sformatf(" %0d", s)};
+      report_state();
+      fail($sformatf("%s: the reads of slices%s have not left read_out %0d cycles after their offer", where, late, bound));
+    end
+  end
+endtask
+
+task automatic flush_done_within(input string where, input longint command, input int bound);
+  logic [31:0] status;
+  do begin
+    reg_read_word(REG_TOP_STATUS, status);
+    if (status[TOP_FLUSH_BUSY] && cycle - command > bound) begin
+      report_state();
+      fail($sformatf("%s: flush_busy still high %0d cycles after CMD.flush", where, cycle - command));
+    end
+  end while (status[TOP_FLUSH_BUSY]);
+  $display("%s: flush_busy fell %0d cycles after CMD.flush", where, cycle - command);
+endtask
+
+task automatic test_evict_load_reads();
+  eviction_load(8'hFF);
+  reads_under_load("reads under eviction load", 8'hFF, READ_BOUND);
+  drain("reads under eviction load");
+endtask
+
+// Every line that had left evict_out before the command, and was not evicted
+// again, must be in memory with its size once flush_busy falls.
+task automatic test_evict_load_flush();
+  logic [4:0] written [logic [28:0]];
+  longint     command;
+  int         checked;
+
+  eviction_load(8'hFF);
+  command = cycle;
+  written = exp_size;
+  for (int s = 0; s < 8; s++)
+    foreach (ev_expect[s][i])
+      written.delete(key_of(s, ev_expect[s][i].addr));
+  reg_write_word(REG_CMD, 32'd1 << CMD_FLUSH);
+  flush_done_within("flush under eviction load", command, FLUSH_BOUND);
+
+  checked = 0;
+  foreach (written[key])
+    if (evicted_at[key] < command) begin
+      if (mem_size_of(int'(key[28:26]), key[25:0]) !== written[key])
+        fail($sformatf("flush under eviction load: memory holds size %0d for slice %0d line %h, evicted before the command with size %0d",
+                       mem_size_of(int'(key[28:26]), key[25:0]), key[28:26], key[25:0], written[key]));
+      checked++;
+    end
+  $display("flush under eviction load: memory holds all %0d lines written before the command", checked);
+  drain("flush under eviction load");
+endtask
+
+// Slices 0 to 3 have nothing dirty, so their walks end and their markers
+// reach the agent while slices 4 to 7 evict under load.
+task automatic test_marker_column();
+  longint command;
+
+  eviction_load(8'hF0);
+  command = cycle;
+  reg_write_word(REG_CMD, 32'd1 << CMD_FLUSH);
+  l2_wait(MARKER_GAP);
+  reads_under_load("markers at the agent", 8'h0F, MARKER_BOUND);
+
+  traffic(0, 0, 0);
+  flush_done_within("markers at the agent", command, FLUSH_BOUND);
+  drain("markers at the agent");
 endtask
