@@ -604,13 +604,16 @@ rst_l2_n, access not started  The access waits until the register file is ready
                               after the reset, then completes.
 rst_l2_n, access started      The bridge returns the access to its start state
                               and issues it again when the register file is
-                              ready. It completes once, on the reset state, as
-                              if issued after the reset, so a write in it takes
-                              effect after the reset (a CMD flush then runs).
-                              A CMD write in it may also have acted before the
-                              reset.
-rst_l2_n, acknowledged        reg_ack stays high until reg_req falls, and
-                              reg_rdata keeps its value.
+                              ready, until it has seen reg_req fall. A write in
+                              it takes effect after the reset (a CMD flush then
+                              runs), and may also have acted before it.
+rst_l2_n, acknowledged        The access is acknowledged two clk_reg edges
+                              before reg_ack rises. A read acknowledged before
+                              the bridge saw the reset returns the value from
+                              before it, and reg_ack can rise up to 23 ns after
+                              the register file's reset (the specification,
+                              section 5). reg_ack stays high until reg_req
+                              falls, and reg_rdata keeps its value.
 rst_reg_n                     The access is abandoned, and a write in it may or
                               may not have taken effect. A request held through
                               the reset is served as a new access after it.

@@ -206,6 +206,13 @@ Read lookup        Answers on ``read_out`` with the size, or takes a miss-buffer
                    entry and sends a miss
 =================  ==================================================================
 
+An eviction update gives way after a wait. When a flush marker, flush step,
+re-lookup or read lookup has waited 64 consecutive cycles without being
+chosen, eviction updates are held back until one of them is chosen. A read
+lookup counts only while down-queue slots or priority alone hold it, that is
+with a miss-buffer entry and a hit-queue slot free and no eviction of its line
+pending. Invalidate steps and fill installs are never held back.
+
 Allocation takes an empty way first, else the least recently used one. A read
 hit, an eviction update and a fill that installs a line make their way the most
 recently used. A dirty victim is written back with a line mask that has a bit
@@ -280,7 +287,10 @@ The agent sits at the south end of the spine. It takes one flit from the
 column heads into its request stage, which loads only when empty, so it takes
 at most one flit every two cycles. The columns alternate, and a column whose
 head is a miss with no free entry is skipped, so one blocked column never stops
-the other. The agent keeps the order of the flits of one column.
+the other. While a flush marker waits at the head of one column, the agent
+takes no flit from the other column, so the marker is recorded once the flits
+ahead of it have been accepted on ``meta_req``. The agent keeps the order of
+the flits of one column.
 
 A miss takes the lowest free of ``META_MSHRS`` entries and becomes a 64-bit
 read on ``meta_req`` with the entry number as its tag, byte mask 0xFF and data
@@ -359,10 +369,19 @@ holding register that is stable before the acknowledge is synchronized back.
 The bridge's handshake registers are reset from ``rst_reg_n``, synchronized
 into ``clk_l2`` for its ``clk_l2`` half by a synchronizer without a reset of
 its own. A synchronized "register file ready" level gates the start of each
-access. When the register file is reset during an access, the access is lost,
-and the bridge returns to its start state and issues the held request again
-once the register file is ready. The request completes once, on the state
-after the reset, and a write in it takes effect after the reset.
+access. When the register file is reset during an access, the bridge returns
+to its start state and issues the captured request again once the register
+file is ready. An access lasts from its start until the bridge sees the
+request fall, so this covers an acknowledge still on its way to ``clk_reg``,
+and a write in it takes effect after the reset. The bridge sees the register
+file's reset 3 ``clk_l2`` cycles after it. The access is acknowledged at the
+``clk_reg`` edge at which the first synchronizer flop samples the bridge's
+acknowledge, and ``reg_ack`` rises two ``clk_reg`` edges later and stays high
+until the request falls. A read whose acknowledge was sampled before the
+bridge saw the reset therefore returns the value from before it, although
+``reg_ack`` can rise up to two ``clk_reg`` cycles and 3 ``clk_l2`` cycles
+after the register file's reset (23 ns at 10 ns and 909 ps). The acknowledge
+of a reissued access is raised only while the request is still held.
 
 A write of ``STATUS_SEL`` reaches the register file's status inputs 5 cycles
 later, and a read of ``STATUS`` waits 6 cycles (``STATUS_WAIT``) before it
