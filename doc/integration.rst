@@ -184,15 +184,20 @@ The static drop limit of 2.5% of the supply covers the block from its M9
 pins to every cell. It is shared between the levels because their drops add.
 The shares and the latest figures are listed below. Each figure is the
 sign-off's static analysis at the typical corner with the power of the
-workload run.
+workload run. In ``signoff_r10`` the slice's analysis counts each SRAM at its
+Liberty power plus the specification's figure (section 11 of the
+specification), 39.7 mW for the six against 21 mW, so its figure bounds the
+drop on the specified basis from above. The top's figure is from
+``signoff_r9``, which counted the SRAMs at their Liberty power alone (18.7 mW
+for the six of a slice) and was made before the RTL repairs.
 
-=====  =====  ==========================================  ==============
+=====  =====  ==========================================  ===============
 Level  Share  Measured                                    Run
-=====  =====  ==========================================  ==============
-Slice  0.7%   0.296% on VDD, 0.280% on VSS                ``signoff_r9``
+=====  =====  ==========================================  ===============
+Slice  0.7%   0.343% on VDD                               ``signoff_r10``
 Top    1.8%   1.492% on VDD, 1.469% on VSS, fed at pads   ``signoff_r9``
-Block  2.5%   1.79% (slice 0.296%, top 1.492%)            ``signoff_r9``
-=====  =====  ==========================================  ==============
+Block  2.5%   1.84% (slice 0.343%, top 1.492%)            both
+=====  =====  ==========================================  ===============
 
 The shares assume that the chip's grid above M9 feeds each net at 16 um
 pads on a 40 um grid, VDD and VSS half a pitch apart (the specification,
@@ -330,9 +335,12 @@ The items below were not checked, or were checked only in part.
 * The 48 SRAMs are the kit's ``fakeram7_64x256`` and ``fakeram_256x64``,
   abstract models with a typical timing view only. They are timed with a 10%
   derate in place of 5%. Their power comes from their views and the
-  workload's activity, 18.7 mW for the six of a slice in ``signoff_r2``
-  against the 21 mW of the specification, section 11. Every timing, power and
-  IR figure that includes them is an estimate.
+  workload's activity, 18.7 mW for the six of a slice in ``signoff_r10``
+  against the 21 mW of the specification, section 11. The slice's drop
+  analysis adds the specified figures to that power (39.7 mW for the six),
+  and the sign-off command has no setting that counts each SRAM at the
+  specified figure alone. Every timing, power and IR figure that includes
+  them is an estimate.
 * The static drop is analysed with the slices' current drawn at their
   centres, as the sign-off command models a partition. Current density is
   not judged, and the kit gives no limit for it.

@@ -29,9 +29,9 @@ bench with Verilator and runs every test. The runs are listed in the design's
 
 The runs are listed below with what each covers and the review findings it
 checks (Naartjie-FLC plan review). All twelve pass at full size. The bench
-item of ``signoff run signoff/flc_top.toml --only bench`` reports 12.5 s of
-simulation for the twelve runs together (``rtl_simulation_s``), against a
-limit of 40 s. The longest run is ``corners`` at 3.7 s. The slice's sign-off
+item of the slice's sign-off run in ``signoff_r10`` reports 17.9 s of
+simulation for its runs together (``rtl_simulation_s``), against a limit of
+40 s. The slice's sign-off
 configuration runs the same bench without ``corners``.
 
 .. list-table:: Testbench runs
@@ -53,7 +53,14 @@ configuration runs the same bench without ``corners``.
      - Register map and reset values, a moved ``META_BASE``, ``rst_l2_n``
        asserted at offsets 0 to 134 cycles in steps of 4 during a status read
        of 110 cycles, with the acknowledge held and with the request dropped.
-     - R4, R9, S3
+       Then ``CTRL`` written with 0x15, and read after such a write, with
+       ``rst_l2_n`` asserted 0 to 120 cycles after ``reg_req`` rises in steps
+       of 10. A write whose ``reg_ack`` rises after the register file's reset
+       must stand, and one finished before the reset must be undone. A read
+       acknowledged more than 23 ns after the register file's reset must
+       return the reset value, and one acknowledged before ``rst_l2_n`` the
+       value before it (the interface, section 8.6).
+     - R4, R9, S3, register access across ``rst_l2_n``
    * - ``reset_l2``
      - ``rst_l2_n`` alone in mid-traffic, pulses of 10 and 4 cycles, a
        register access in the first cycle after.
@@ -80,8 +87,12 @@ configuration runs the same bench without ``corners``.
    * - ``collide``
      - Two sets, 3 to 5 tags, a read after every eviction. Then reads behind
        30 evictions held at a stopped ``evict_out``, in two batches that use
-       every tracker entry.
-     - R1, R6
+       every tracker entry. Then, on all eight slices, a read of a line taken
+       with beat 0, 1, 2 or 3 of the line's eviction, with ``evict_out`` held
+       for 100 cycles, and with the second of two evictions of the line in a
+       row. Each read must leave with the eviction's size after the line's
+       last ``evict_out`` beat.
+     - R1, R6, read beside its eviction
    * - ``fill_written``
      - A fill against a line written since its miss, never-written lines, two
        misses on one entry with the second answered first, then random
@@ -113,6 +124,45 @@ configuration runs the same bench without ``corners``.
        causes.
      - R6, S1
 
+Every run also checks that a read taken in the cycle of its line's
+eviction's first beat, or later, leaves ``read_out`` only after that line's
+last ``evict_out`` beat (the interface, section 8.1).
+
+The sign-off bench already holds the twelve runs that it allows, so five more tests run
+under ``make sim`` alone. They are listed below with their bounds.
+
+.. list-table:: Runs of ``make sim`` alone
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Run
+     - Covers
+     - Bound
+   * - ``flush_restart``
+     - A second flush written while the first is busy (section 5).
+     - Every line in memory when ``flush_busy`` falls
+   * - ``register_resets``
+     - The ``CTRL`` sweep of ``registers`` at every offset from 0 to 120
+       cycles, then the reads beside an eviction of ``collide``.
+     - As ``registers``
+   * - ``evict_load_reads``
+     - Every slice offers an eviction beat in every cycle at random
+       addresses, each displacing a dirty victim, with memory answering in
+       20 to 60 cycles. After 6,000 cycles one read of an absent line in
+       each slice.
+     - Each read leaves within 4,000 cycles
+   * - ``evict_load_flush``
+     - The same load, then ``CMD.flush`` with the evictions going on. Memory
+       must then hold every line that had left ``evict_out`` before the
+       command and was not evicted again.
+     - ``flush_busy`` falls within 80,000 cycles
+   * - ``marker_column``
+     - Slices 4 to 7 evict in every cycle and slices 0 to 3 hold nothing
+       dirty. ``CMD.flush``, then one read of an absent line in each of
+       slices 0 to 3 after 2,000 cycles.
+     - Each read leaves within 1,000 cycles, and the flush ends within
+       80,000 cycles once the evictions stop
+
 The figures measured by the runs are listed below.
 
 =================================  ==========  ===========================================
@@ -121,7 +171,7 @@ Figure                             Value       Source
 ``l2_beat_rate_pct``               100.00      ``+test=workload``, first full-size RTL
 ``read_in_ready`` after reset      259 cycles  Simulation of ``flc_top``, frozen RTL
 Other input readies after reset    260 cycles  Simulation of ``flc_top``, frozen RTL
-Twelve runs, together              12.5 s      ``signoff run --only bench``, ``rtl_simulation_s``
+Slice's runs, together             17.9 s      ``signoff_r10``, ``rtl_simulation_s``
 =================================  ==========  ===========================================
 
 3 Reference model and vectors
@@ -214,8 +264,15 @@ The known gaps of the testbench are listed below.
 * ``META_HITS`` is not predicted, because a read may be looked up twice. It
   is checked to lie between bounds, and to move by exactly one for one read
   of a line just written.
-* The order of ``evict_out`` and ``read_out`` of one line at the memory side is
-  not checked.
+* The order of ``evict_out`` and ``read_out`` of one line is checked at the
+  block's ports only for reads taken in or after the cycle of the eviction's
+  first beat. The memory side's own ordering is not modelled.
+* The read half of the ``CTRL`` sweep across ``rst_l2_n`` has not been seen to
+  fail. On the RTL before its repair both register runs stop at the first
+  failing write, before the reads.
+* The load runs of ``make sim`` (``evict_load_reads``, ``evict_load_flush``,
+  ``marker_column``) and ``register_resets`` run one seed each, and CI does not
+  run ``make sim``.
 * ``scan_out`` is not checked.
 * Read-back after a reset covers at most 40 lines per slice.
 * Verilator has no unknown state, so the ways start at zero and the bench

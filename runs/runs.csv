@@ -103,3 +103,5 @@ signoff_r9,flc_slice,signoff,2.6,0,2.3,0,0,10698,"make signoff from an empty bui
 signoff_r9,flc_top,signoff,9.77,0,0.39,65,0,4573.3,"same run: SIGNOFF FAIL with 26 passed, failing only on the pending rows flc_top:slack and flc_top:routing, under which nothing failed; setup +9.8 ps at SS, hold +0.4 ps at FF, no routing marker, static drop 1.492%; own checks pass but the top's hold cells (10.31% against under 10%); flat func setup -2.1 ps at SS, hold -11.5 ps at SS and -19.4 ps at FF (TNS -127.0), insertion 627.0 ps inside u_slice3, spread 92.7 ps, tap spread 17.4 ps (runs/signoff_r9.rst)"
 signoff_r9b,flc_top,signoff,9.77,0,0.39,65,0,4573.3,"signoff_r9's top, signed off again on the same build from the release clone with the pending rows flc_top:slack and flc_top:routing removed as the release run asked: SIGNOFF PASS flc_top (29 passed) with the same figures (runs/signoff_r9.rst, section 6)"
 top_tap_estimate_r1c,flc_top,flat,-8.2,-91.1,-9.0,45,,,"top_tap_estimate_r1's routed top finished without its ECO rounds, signoff run --only parasitics,slack,clocks,electrical and flat timing with signoff_r8's slice: insertion 488.2 to 571.2 ps, spread 83.0 ps, taps 303.4 to 310.7 ps (spread 7.3 ps), setup -8.2 ps at SS at paths the ECO repairs, hold +10.4 ps at SS and -9.0 ps at FF at evict_out_valid; scratch build, not a sign-off run (runs/top_tap_estimate_r1.rst, section 7)"
+rtl_repairs_r1,flc_top,bench,,,,,,,"four faults at the ports repaired (read beside its eviction, eviction updates starving flushes and reads, marker stalled at the agent, register access across rst_l2_n); each new bench check fails on the RTL before its repair and passes after it (runs/rtl_repairs_r1.rst)"
+signoff_r10,flc_slice,signoff,3.2,0,3.4,0,0,10739.2,"make signoff from a clean clone of the repaired RTL; slice ECO round stopped on GRT-0703 after removing buffers, rerun without buffer removal; SIGNOFF FAIL flc_slice with 26 passed, failing port_skew at SS (50.9 ps against 45.45 ps, the up station's early branch); static drop 0.343% with each SRAM at its Liberty power plus the specified figure; top stopped in its tree stage (runs/signoff_r10.rst)"

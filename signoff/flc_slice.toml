@@ -79,6 +79,8 @@ reason = "each of the 16 scan chains ends in a negative-level lockup latch ahead
 [power]
 mode     = "func"
 workload = "test=workload"
-# SRAM power for IR analysis at 1.1 GHz, from the requirements
+# SRAM power for IR analysis at 1.1 GHz, from the requirements. The command
+# adds it to each SRAM's Liberty power (signoff_r10: 7.14 mW for each
+# fakeram7_64x256 and 5.60 mW for each fakeram_256x64 in ir/VDD.tcl).
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeram_256x64  = 2.5
