@@ -151,10 +151,23 @@ ir-sources:
 	$(PYTHON) scripts/ir_sources.py --def $(TOP_RESULTS)/6_final.def \
 	  --width 405.808 --height 763.616 --toml signoff/flc_top.toml
 
+# ---------------------------------------------------------------- SRAM views
+# The sign-off configurations read each SRAM's Liberty view without its
+# power, so that static IR analysis counts it once, at the figure that the
+# specification sets (macro_mw; scripts/sram_power_free_lib.py).
+SRAM_LIB_DIR = build/sram_lib
+SRAM_CELLS   = fakeram7_64x256 fakeram_256x64
+
+.PHONY: sram-libs
+sram-libs:
+	python3 scripts/sram_power_free_lib.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  --out $(SRAM_LIB_DIR) $(SRAM_CELLS)
+
 # ---------------------------------------------------------------- CI
 # The bench and mutants (four threads) run beside the slice flow (eight).
 .PHONY: ci ci-bench ci-layout
 ci:
+	$(MAKE) sram-libs
 	$(MAKE) -j3 ci-bench ci-layout mutant-proofs
 
 ci-bench:
@@ -180,6 +193,7 @@ ci-layout: slice-check
 SIGNOFF_FLAGS ?=
 
 signoff:
+	$(MAKE) sram-libs
 	$(MAKE) slice-done
 	$(MAKE) slice-views SLICE_VIEW_STAGE=6_final
 	@mkdir -p build/signoff; status=0; built=1; \
@@ -207,7 +221,7 @@ signoff-build:
 	$(MAKE) slice-views SLICE_VIEW_STAGE=6_final
 	$(MAKE) top-done
 
-signoff-checks:
+signoff-checks: sram-libs
 	@status=0; \
 	signoff run signoff/flc_slice.toml --out build/signoff/flc_slice || status=1; \
 	signoff run signoff/flc_top.toml --out build/signoff/flc_top || status=1; \

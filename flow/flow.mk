@@ -37,6 +37,11 @@ SLICE_ECO_HOLD_MARGIN  ?= 6
 # route that reaches no pin position), as rebuffering did on the top, so
 # the slice's ECO keeps its buffers and repairs setup without removing any.
 SLICE_ECO_SETUP_ARGS   ?= -skip_buffer_removal
+# The chain inputs' early clock branch (post_cts.tcl) came in 48 ps before
+# the mean clock arrival in signoff_r10, over the port register skew limit
+# of 45.45 ps; the round delays it to stand this many ps before the mean
+# (flow/scripts/early_branch.tcl).
+SLICE_ECO_EARLY_BRANCH ?= 25
 
 TOP_ECO_FROM           ?= base
 TOP_ECO_VARIANT        ?= eco
@@ -154,12 +159,14 @@ slice-eco-ties:
 
 # timing repair on the routed slice, see eco_route above
 slice-eco: export FLC_SETUP_REPAIR_ARGS = $(SLICE_ECO_SETUP_ARGS)
+slice-eco: export ECO_EARLY_BRANCH = $(SLICE_ECO_EARLY_BRANCH)
 slice-eco:
 	$(call eco_route,$(SLICE_FLOW),build/flc_slice/results/asap7/flc_slice,$(SLICE_ECO_FROM),$(SLICE_ECO_VARIANT),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN))
 
 # one round on the routed base database, and the finish after the rounds
 SLICE_ECO_TAG ?= eco
 slice-eco-round: export FLC_SETUP_REPAIR_ARGS = $(SLICE_ECO_SETUP_ARGS)
+slice-eco-round: export ECO_EARLY_BRANCH = $(SLICE_ECO_EARLY_BRANCH)
 slice-eco-round:
 	$(call eco_repair,$(SLICE_FLOW),build/flc_slice/results/asap7/flc_slice,base,base,$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_TAG))
 

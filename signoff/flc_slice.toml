@@ -53,10 +53,16 @@ load_ff    = 4.0
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+# the kit's view without its power (make sram-libs), so that power and IR
+# analysis count the SRAM at macro_mw alone
+lib   = { slow = "build/sram_lib/fakeram7_64x256.lib", typical = "build/sram_lib/fakeram7_64x256.lib", fast = "build/sram_lib/fakeram7_64x256.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+# the kit's view without its power (make sram-libs), so that power and IR
+# analysis count the SRAM at macro_mw alone
+lib   = { slow = "build/sram_lib/fakeram_256x64.lib", typical = "build/sram_lib/fakeram_256x64.lib", fast = "build/sram_lib/fakeram_256x64.lib" }
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
@@ -79,8 +85,9 @@ reason = "each of the 16 scan chains ends in a negative-level lockup latch ahead
 [power]
 mode     = "func"
 workload = "test=workload"
-# SRAM power for IR analysis at 1.1 GHz, from the requirements. The command
-# adds it to each SRAM's Liberty power (signoff_r10: 7.14 mW for each
-# fakeram7_64x256 and 5.60 mW for each fakeram_256x64 in ir/VDD.tcl).
+# SRAM power for power and IR analysis at 1.1 GHz, from the specification,
+# section 11. The command adds it to the power of each SRAM's Liberty view,
+# which the [[macro]] tables above point at a view without power, so each
+# SRAM counts once at this figure.
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeram_256x64  = 2.5

@@ -94,6 +94,17 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# The chain inputs' early clock branch of the slice (post_cts.tcl) is set
+# on the extracted tree before any other repair (early_branch.tcl). A level
+# turns this on with ECO_EARLY_BRANCH, the ps before the mean clock arrival
+# at which the branch's registers stand. The SDC's port delays keep the
+# reference register chosen before, whose arrival this does not change.
+if { [info exists ::env(ECO_EARLY_BRANCH)] && $::env(ECO_EARLY_BRANCH) ne "" } {
+  source flow/scripts/early_branch.tcl
+  flc_trim_early_branches $::env(ECO_EARLY_BRANCH) 4.0 BUFx4f_ASAP7_75t_L 4
+  report_eco_timing "after the early branch"
+}
+
 # Slews first: the flow's last repair ran on estimated wires, and one
 # scan-enable net of 68 clock-gate SE pins came out at 0.336 ns against
 # 0.32 ns once extracted (signoff_r3). The margin is the flow's own.

@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 # capture registers need that much more delay for hold than other inputs.
 # Their leaf drivers therefore leave the tree's last two levels and hang on
 # two buffers per station fed from the level-3 net above them. That clocks
-# them about 30 ps before the other registers at SS (20 ps before the mean
-# of the port registers), well inside the port skew limit.
+# them before the other registers. How early depends on the level-3 net
+# that the branch takes, since the tree balances those nets only further
+# down, so the slice's routed ECO round sets the branch on the extracted
+# tree to stand 25 ps before the mean clock arrival (early_branch.tcl).
 set station_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 
 proc driver_input {inst} {
