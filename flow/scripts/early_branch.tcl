@@ -90,7 +90,7 @@ proc flc_trim_early_branches { early tolerance buffer_cell max_buffers } {
         -buffer_name $name -net_name clknet_delay_${station}_$added
       set net [[[$block findInst clkbuf_${station}_0] findITerm A] getNet]
       $net setSigType CLOCK
-      utl::info FLW 974 "early_branch: [[[$net getFirstOutput] getInst] getName] ([get_property [get_lib_cells */$buffer_cell] name]) in front of clkbuf_${station}_0 and _1"
+      utl::info FLW 974 "early_branch: [[[$net getFirstOutput] getInst] getName] ($buffer_cell) in front of clkbuf_${station}_0 and _1"
     }
   }
 }
