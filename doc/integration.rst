@@ -30,8 +30,9 @@ Partitions           8 x ``flc_slice``, 176.904 um square, slices 0 to 3 in R0
 SRAMs                48, six in each slice
 Signal routing       M1 to M7, where M7 over the slices carries the H-tree alone
 Supply               M8 and M9 mesh, supply pins on M9 (section 4)
-Power                342.9 mW at TT on the workload run, 316.9 mW of it in the
-                     eight slices at 39.61 mW each (``signoff_r9``)
+Power                364 mW at TT on the workload run, as the top's drop
+                     analysis totals it, of it 337.4 mW in the eight
+                     slices at 42.17 mW each (``signoff_r11``)
 ===================  ===========================================================
 
 The block uses M1 to M9 over its whole outline, so chip wiring passes around
@@ -184,19 +185,17 @@ The static drop limit of 2.5% of the supply covers the block from its M9
 pins to every cell. It is shared between the levels because their drops add.
 The shares and the latest figures are listed below. Each figure is the
 sign-off's static analysis at the typical corner with the power of the
-workload run. In ``signoff_r10`` the slice's analysis counts each SRAM at its
-Liberty power plus the specification's figure (section 11 of the
-specification), 39.7 mW for the six against 21 mW, so its figure bounds the
-drop on the specified basis from above. The top's figure is from
-``signoff_r9``, which counted the SRAMs at their Liberty power alone (18.7 mW
-for the six of a slice) and was made before the RTL repairs.
+workload run, each SRAM counted once at the power that the specification,
+section 11, sets (4 mW for each ``fakeram7_64x256`` and 2.5 mW for each
+``fakeram_256x64``), and each slice at the top at its own run's power
+(42.17 mW).
 
 =====  =====  ==========================================  ===============
 Level  Share  Measured                                    Run
 =====  =====  ==========================================  ===============
-Slice  0.7%   0.343% on VDD                               ``signoff_r10``
-Top    1.8%   1.492% on VDD, 1.469% on VSS, fed at pads   ``signoff_r9``
-Block  2.5%   1.84% (slice 0.343%, top 1.492%)            both
+Slice  0.7%   0.335% on VDD                               ``signoff_r11``
+Top    1.8%   1.56% on VSS, 1.45% on VDD, fed at pads     ``signoff_r11``
+Block  2.5%   1.90% (slice 0.335%, top 1.56%)             ``signoff_r11``
 =====  =====  ==========================================  ===============
 
 The shares assume that the chip's grid above M9 feeds each net at 16 um
@@ -204,11 +203,11 @@ pads on a 40 um grid, VDD and VSS half a pitch apart (the specification,
 section 11), and the top's sign-off runs since ``signoff_r3`` feed each net
 at such points. The drop in the chip's grid above those points is the
 chip's and is not part of the 2.5%. Both levels meet their shares in
-``signoff_r6`` to ``signoff_r9``, after the rail ends beside the slice's SRAMs were placed
-next to a feed (the specification, section 11) and the top's outer strips
-were fed across from the M8 straps over the slices. In ``signoff_r9`` the
-top's worst VDD drop (10.4 mV) sits at a clock driver of the north
-register band in the spine, at 186.6 um, 725.5 um, with 0.308% left.
+``signoff_r6`` to ``signoff_r11``, after the rail ends beside the slice's
+SRAMs were placed next to a feed (the specification, section 11) and the
+top's outer strips were fed across from the M8 straps over the slices. In
+``signoff_r11`` the top's worst drop is 11.0 mV on VSS (1.56%), with 0.24%
+of its share left.
 
 5 Resets
 ========
@@ -326,21 +325,19 @@ built, are written the same way by ``make slice-views``.
 The items below were not checked, or were checked only in part.
 
 * The block is not signed off, and ``signoff/pending`` lists each open item
-  with its figure. In ``signoff_r9`` both levels pass the sign-off
-  command (the top in a second run with two stale pending rows removed). Insertion delay and flat
-  timing miss their targets, and the top's hold cells exceed their share
-  (``signoff_r9``).
+  with its figure. In ``signoff_r11`` the slice passes the sign-off command,
+  and the top's run failed on one slew pin and one routing marker and did
+  not finish its clock checks, DRC and levels check.
 * The kit has no antenna rules, so the antenna check has nothing to judge,
   and the LEF view carries no antenna figures for the chip's own check.
 * The 48 SRAMs are the kit's ``fakeram7_64x256`` and ``fakeram_256x64``,
   abstract models with a typical timing view only. They are timed with a 10%
-  derate in place of 5%. Their power comes from their views and the
-  workload's activity, 18.7 mW for the six of a slice in ``signoff_r10``
-  against the 21 mW of the specification, section 11. The slice's drop
-  analysis adds the specified figures to that power (39.7 mW for the six),
-  and the sign-off command has no setting that counts each SRAM at the
-  specified figure alone. Every timing, power and IR figure that includes
-  them is an estimate.
+  derate in place of 5%. Power and IR analysis count each at the figure of
+  the specification, section 11 (4 mW and 2.5 mW at 1.1 GHz), read through
+  a copy of its Liberty view without power, plus the switching power of the
+  nets that its outputs drive: 21.19 mW for the six of a slice in
+  ``signoff_r11``. Every timing, power and IR figure that includes them is an
+  estimate.
 * The static drop is analysed with the slices' current drawn at their
   centres, as the sign-off command models a partition. Current density is
   not judged, and the kit gives no limit for it.

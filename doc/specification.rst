@@ -665,12 +665,12 @@ carries the whole block's current, gets 1.8%.
 IR analysis uses 2.5 mW for each ``fakeram_256x64`` and 4 mW for each
 ``fakeram7_64x256`` at 1.1 GHz, which is 21 mW per slice and 168 mW for the
 block, over 0.31 mm2 at the first synthesis outline. The logic's power comes
-from the activity of the workload run. The slice's sign-off configuration
-sets these figures as each SRAM's macro power, which the sign-off command
-adds to the SRAM's Liberty power (about 3.1 mW each), so the slice's
-analysis draws 39.7 mW for its six SRAMs and bounds the drop on the 21 mW
-basis from above. The top's configuration counts each slice at its power on
-the 21 mW basis, 41.98 mW in ``signoff_r10`` (20.98 mW of logic).
+from the activity of the workload run. Both sign-off configurations set these
+figures as each SRAM's macro power and read each SRAM through a copy of the
+kit's Liberty view without its power (``make sram-libs``), so that power and
+IR analysis count each SRAM once, at its figure here, with only the switching
+power of the nets that its outputs drive added, as for any cell. The top
+counts each slice at the power of the slice's own sign-off run.
 
 12 Sizes and margins
 ====================

@@ -1,18 +1,18 @@
 name,figure,value
 flc_slice,bench_cycles,6471
 flc_slice,bench_l2_beat_rate_pct,100
-flc_slice,cell_area_um2,10698.4
+flc_slice,cell_area_um2,10740.4
 flc_slice,core_area_um2,30526
 flc_slice,die_area_um2,31295
-flc_slice,excepted_endpoints,14251
+flc_slice,excepted_endpoints,14258
 flc_slice,exceptions,3
-flc_slice,hold_slack_ns,0.002285
+flc_slice,hold_slack_ns,0.003829
 flc_slice,period_ns,0.909
-flc_slice,power_mw,39.6066
-flc_slice,setup_slack_ns,0.002645
-flc_slice,synth_cells,55069
-flc_slice,timed_endpoints,64494
-flc_slice,wire_length_um,625500
+flc_slice,power_mw,42.1727
+flc_slice,setup_slack_ns,0.000461
+flc_slice,synth_cells,55152
+flc_slice,timed_endpoints,64537
+flc_slice,wire_length_um,626916
 flc_top,bench_cycles,6471
 flc_top,bench_l2_beat_rate_pct,100
 flc_top,cell_area_um2,4573.32

@@ -10,7 +10,7 @@ register port, the 544-bit pass-through bus and the clock H-tree.
 
 <img src="runs/top_routed.png" alt="Routed top with eight slices, M5 to M7" height="360">
 
-The routed top with its eight slices (M5 to M7) of `signoff_r9`, drawn by
+The routed top with its eight slices (M5 to M7) of `signoff_r11`, drawn by
 `scripts/layout_picture.py`: the bus and its three stations in the spine
 between the slice columns, the agent beside the two southern slices, and
 the H-tree's runs on M7 over the slices. `runs/slice_routed.png` shows the
@@ -22,16 +22,18 @@ plan review is `doc/design_review.rst` and the test plan is
 `doc/verification.rst`.
 
 **The design is not signed off, and release 1.0 has not been made.** The
-latest build, `signoff_r10` (`runs/signoff_r10.rst`), was made by `make
-signoff` from an empty build folder in a clean clone of the repaired RTL
-(`runs/rtl_repairs_r1.rst`). Its slice passes 26 items of the sign-off
-command (setup +3.2 ps, hold +3.4 ps, static drop 0.343%) and fails one:
-port register skew at SS is 50.9 ps against 45.45 ps, at the early branch
-of the up station's chain input registers (`SIGNOFF FAIL flc_slice`). The
-run's top was stopped unfinished in its tree stage. The latest top is that
-of `signoff_r9`, built before the RTL repairs, which passed the sign-off
-command (`SIGNOFF PASS flc_top: 29 passed`) and missed the flat clock and
-timing targets and the top's hold-cell share. The rows of the table below
+latest build, `signoff_r11` (`runs/signoff_r11.rst`), carries the repaired
+RTL (`runs/rtl_repairs_r1.rst`) through `make signoff`, taken up again at
+the slice's routed ECO round of `signoff_r10`. The slice is signed off
+(`SIGNOFF PASS flc_slice: 27 passed`; setup +0.5 ps, hold +3.8 ps, port
+register skew 37.3 ps, static drop 0.335%). The top's sign-off run failed
+two items: slew at one output port, `meta_req_addr[33]`, is 0.3233 ns
+against 0.32 ns at SS, and the routing check finds one M6 spacing marker
+beside an H-tree net. It passed the 19 other items it finished, among them
+setup, hold and the static drop (1.56%), and gave no verdict, since it was
+still running its DRC windows, exception audit and clock checks when the
+run was ended; flat timing was not run. Both levels count
+each SRAM at the specification's power alone. The rows of the table below
 name the run of each figure.
 
 ## RTL freeze
@@ -57,25 +59,25 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained beats per cycle, every slice, both directions, while misses and write-backs stay within the agent's one flit every two cycles | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r9` |
-| Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,152 (2.1 times the estimate, passes `size`) | `signoff_r10` |
-| Top cells (`synth_cells`) | estimate 13,000 | 13,263, `size` passes | `signoff_r9` |
+| Sustained beats per cycle, every slice, both directions, while misses and write-backs stay within the agent's one flit every two cycles | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r11` |
+| Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,152 (2.1 times the estimate, passes `size`) | `signoff_r11` |
+| Top cells (`synth_cells`) | estimate 13,000 | 13,320 in the flow's synthesis report, `size` passes | `signoff_r11` |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS within -45 ps | 0 (worst +16.1 ps) | `runs/slice_grt_r4.rst`, 2df0664 |
-| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | +25.26 ps after repair at a 40 ps margin (hold -14.36 ps) | `signoff_r9` |
-| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.4% routed | `scripts/layout_shares.py`, `signoff_r9` |
-| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +3.2 ps, hold +3.4 ps | `signoff_r10` |
-| Port register skew, slice, SS | 45.45 ps | 50.9 ps (fails, 317 of 2,382 port registers over) | `signoff_r10` |
-| Setup and hold, top, all modes, SS and FF, extracted | 0 | setup +9.8 ps at SS (`evict_out_ready[6]` into `u_slice6`), hold +0.4 ps at FF (`evict_out_ready[1]` into `u_slice1`) | `signoff_r9` |
-| Slew, top, every mode and corner | 0.32 ns | met, the slices' input pins included | `signoff_r9` |
+| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | +26.08 ps after repair at a 40 ps margin (hold +5.01 ps) | `signoff_r11` |
+| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.5% routed | `scripts/layout_shares.py`, `signoff_r11` |
+| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +0.5 ps at SS (`up_in_flit[62]` into `u_up`), hold +3.8 ps at FF in shift mode | `signoff_r11` |
+| Port register skew, slice, every corner | 45.45 ps | 37.3 ps | `signoff_r11` |
+| Setup and hold, top, all modes, SS and FF, extracted | 0 | setup +17.7 ps at SS (clock gate enable `_19672__split1/ENA` from `meta_rsp_valid`), hold +2.1 ps at FF (a scan input in `u_cfg_bcast`); the `slack` item passes | `signoff_r11` |
+| Slew, top, every mode and corner | 0.32 ns | 0.3233 ns at SS on the output port `meta_req_addr[33]` (fails, one pin); every other pin, the slices' input pins included, met | `signoff_r11` |
 | Setup and hold, flat, both levels extracted, both modes | 0 | setup -2.1 ps at SS at clock gate enables in `u_slice6` and `u_slice7` (+184.7 ps at FF; shift mode met), hold -11.5 ps at SS and -19.4 ps at FF in both modes at the west slices' `evict_out_valid` registers; chain hops pass (least 112.3 ps) | `signoff_r9`, `scripts/flat_timing.py` |
 | Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 534.3 to 627.0 ps at SS, latest inside `u_slice3` (260.1 ps after its tap); routed taps 349.6 to 366.9 ps | `signoff_r9`, `scripts/flat_timing.py` |
 | Skew across the flat block | 100 ps | arrival spread 92.7 ps at SS, 68.0 ps at FF | `signoff_r9`, `scripts/flat_timing.py` |
 | Tap arrival spread at SS | 20 ps | 17.4 ps routed | `signoff_r9`, `scripts/flat_timing.py` |
-| Hold buffers, share of cell area | under 10% | slice 3.64%, top 10.31% (fails), both routed | `scripts/layout_shares.py`, `signoff_r9` |
-| SLVT share of cells | at most 28% | slice 3.96%, top 2.17%, both routed | `scripts/layout_shares.py`, `signoff_r9` |
-| Static IR drop, slice and top, SRAMs at 2.5 and 4 mW | 0.7% and 1.8% | slice 0.343% (VDD) with each SRAM at its Liberty power plus the specified figure (39.7 mW for six against 21 mW), an upper bound on the specified basis (`signoff_r10`); top 1.492% (VDD) with SRAMs at their Liberty power alone, before the RTL repairs (`signoff_r9`); the top's run on the specified basis (41.98 mW per slice) is not made | `signoff_r10`, `signoff_r9` |
-| DRC and LVS, slice | no class beyond a stock block's | pass | `signoff_r10` |
-| DRC and LVS, top | no class beyond a stock block's | LVS and DRC (632 of 3,157 windows, as the command samples them) pass; no routing marker | `signoff_r9` |
+| Hold buffers, share of cell area | under 10% | slice 3.90%, top 6.24%, both routed | `scripts/layout_shares.py`, `signoff_r11` |
+| SLVT share of cells | at most 28% | slice 3.63%, top 2.18%, both routed | `scripts/layout_shares.py`, `signoff_r11` |
+| Static IR drop, slice and top, SRAMs at 2.5 and 4 mW | 0.7% and 1.8% | slice 0.335% (VDD), top 1.56% (VSS; 1.45% on VDD), block 1.90%, each SRAM counted once at its specified power through a Liberty view without power | `signoff_r11` |
+| DRC and LVS, slice | no class beyond a stock block's | pass | `signoff_r11` |
+| DRC and LVS, top | no class beyond a stock block's | LVS passes; DRC not finished (the run gave no verdict); routing check: one M6 spacing marker beside the H-tree net `htree_top_south_pad_025992` (fails) | `signoff_r11` |
 
 Every open item is listed with its reason in `signoff/pending`. The table of
 runs is `runs/runs.csv`, with a record of each run that decided something.
@@ -129,46 +131,26 @@ and a clean rebuild does not need it.
 
 ## Release
 
-Release 1.0 has not been made. The latest run, `signoff_r10`, is the
-first of the repaired RTL. Its slice fails one sign-off item (port register
-skew at SS, 50.9 ps against 45.45 ps), its slice's routed ECO round first
-stopped on GRT-0703 and now repairs without removing buffers, and its top
-was stopped unfinished in the tree stage, where the taps read 316.3 to
-322.8 ps and the top's registers 524.3 to 571.8 ps (`runs/signoff_r10.rst`).
-The next release run is `make signoff` from a clean clone of main once the
-early branch of the up station's input registers is mended.
+Release 1.0 has not been made. The latest run, `signoff_r11`, is the
+first of the repaired RTL with both levels built and run through the
+sign-off command. It took up `signoff_r10`'s build at the slice's routed ECO round,
+which now sets the chain inputs' early clock branch on the extracted tree
+(`flow/scripts/early_branch.tcl`), and both sign-off configurations count
+each SRAM at the specification's power alone (`make sram-libs`). The slice
+passes; the top's run failed on one slew pin and one routing marker and
+did not finish its clock checks, DRC, constraint checks and levels check
+(`runs/signoff_r11.rst`). The next release run is `make signoff` from a
+clean clone of main once those two are repaired on the routed top.
 
-The run before it, `signoff_r9`, was `make
-signoff` from an empty build folder in a clean clone at 6932ca5, then
-`make views` on the same build (64 files with their manifest). Against
-`signoff_r8` it closed the top's setup (+9.8 ps against -26.6 ps) and its
-routing marker (the top passes the sign-off command once its two stale
-pending rows are removed), took the flat setup from -26.6 to -2.1 ps, the latest
-clock pin from 639.3 to 627.0 ps and the flat spread from 109.3 to 92.7
-ps (now within 100 ps), and lowered the top's static drop from 1.755% to
-1.492%. It regressed on the top's hold cells (10.31% of cell area against
-8.00%, over the 10% limit) and on flat hold at FF (-19.4 against -18.6
-ps), so it is not released on them (`runs/signoff_r9.rst`).
+The run before the repairs, `signoff_r9`, was `make signoff` from an empty
+build folder in a clean clone at 6932ca5, then `make views` on the same
+build (`runs/signoff_r9.rst`). `signoff_r10` built the repaired RTL from an
+empty build folder in a clean clone at b351fcd and stopped in the top's
+tree stage (`runs/signoff_r10.rst`).
 
-The flat misses and the top's hold cells were traced on `signoff_r8` and
-this run (`runs/top_tap_estimate_r1.rst`). The taps spread over 17.4 ps
-because the west column's M6 run crossed the via stacks under the M8 VDD
-strap over the middle channel, and the tree stage balanced the top's
-registers to taps 16 ps too late, since it estimated each tap's run to
-its slice as a signal net. The flat hold misses sit at the west slices'
-L2 inputs and the setup misses at the east slices with the earliest taps.
-The H-tree and the top's clock cells are now SLVT (design review C1), the
-column buffers stand clear of the via stacks, the taps are read with the
-clock wire figures and new clock cells join the fence they stand in. A
-scratch top with these changes on `signoff_r8`'s slice, routed and read
-at SS with the flow's extraction, has its taps at 303.1 to 310.5 ps (7.4
-ps apart) and its own registers at 507.7 to 548.4 ps, and holds 8.70% of
-hold cells before its ECO. Without its ECO rounds, its flat timing
-reaches every register at 488.2 to 571.2 ps with a spread of 83.0 ps and
-taps 7.3 ps apart, and misses setup by 8.2 ps at SS (paths the ECO
-repairs) and hold by 9.0 ps at FF (`evict_out_ready`); its ECO rounds
-and sign-off have not been run. The next release run is `make signoff` and `make views` from
-a clean clone of main.
+`slice-eco-ties` patched a database routed before the tie cells were kept
+(`runs/slice_eco_ties.rst`, from 6d788b4); a clean rebuild does not need
+it, and neither CI nor `make signoff` runs it.
 
 ## State
 
@@ -179,38 +161,40 @@ coverage at both levels (in CI), the sign-off configurations with the
 locked limits, constraints by level and mode, both levels built from an
 empty build folder to GDS by one command with the routed ECO stage, the
 views for the top and the hand-off views with a manifest (`make views`).
-The slice of `signoff_r10`, with the repaired RTL, passes every sign-off
-item but port register skew (`runs/signoff_r10.rst`). The slice of
-`signoff_r9`, before the repairs, was signed off (`SIGNOFF PASS flc_slice: 27
-passed`), and its own checks pass: floorplan and scan check, utilization,
-hold-cell share 3.64% and SLVT share 3.96%. The scan function proof at
-both levels, the scan shift simulations of the slice (16 chains, 14,235
-flops) and of the flat top (16 chains, 118,667 flops) and the four-state
-check at both levels pass. They were run by hand on that build beside the
-top's sign-off run, with the Makefile's commands (`runs/signoff_r9.rst`,
-section 3). The top of `signoff_r9` is signed off by the command in a
-second run on the same build with its two stale pending rows removed
-(`SIGNOFF PASS flc_top: 29 passed`), and passes every item: setup, hold, slew, capacitance, the clock checks, routing, LVS,
-DRC, the static drop, the scan crossings, the levels check, the RTL and
-netlist comparisons, gate-level runs, structure, bench, coverage, mutants
-and power. The bus never crosses a slice, and M7 over the slices carries
-only the H-tree. The flat spread (92.7 ps), the tap spread (17.4 ps) and
-the chain hops pass.
+The slice of `signoff_r11`, with the repaired RTL, is signed off
+(`SIGNOFF PASS flc_slice: 27 passed`), and its own checks pass: floorplan
+and scan check, utilization, hold-cell share 3.90% and SLVT share 3.63%.
+The top's sign-off run of `signoff_r11` failed `electrical` and `routing`
+and passed the other items it finished: setup and hold, LVS, the static
+drop, the scan crossings, the RTL and netlist comparisons, gate-level runs,
+structure, bench, coverage, mutants and power. Its clock checks, DRC,
+constraint and exception checks and the levels check did not finish. Its
+own checks pass: utilization, hold-cell share 6.24%, SLVT
+share 2.18%, the scan function proof at both levels, the scan shift
+simulation of the slice and the four-state check at both levels. The scan shift
+simulation of the flat top (16 chains, 118,725 flops) passes as well.
+The bus never crosses a slice, and M7 over the slices carries only the
+H-tree.
 
-Open, with the figure and cause in `signoff/pending`: the slice's port
-register skew (`signoff_r10`), the SRAM power basis of the static drop
-(the command adds the specified figure to each SRAM's Liberty power), the latest clock pin
-(627.0 ps against 595 ps, inside a slice), flat timing (setup -2.1 ps at
-SS, hold -19.4 ps at FF) and the top's hold-cell share (10.31%). Global
-route of the top still runs with `-allow_congestion` (65 overflowing
-edges in `signoff_r9`), which detailed routing clears. The slices' own
-latest clock pins stand 260 ps after their tap against a 225 ps share
-(specification, section 12.3). The changes of `runs/top_tap_estimate_r1.rst`
-address the flat items and the hold-cell share and have not been through
-`make signoff`.
+Open, with the figure and cause in `signoff/pending`: the top's slew at
+`meta_req_addr[33]` (0.3233 ns against 0.32 ns at SS) and its M6 spacing
+marker beside the H-tree net `htree_top_south_pad_025992`, both in
+`signoff_r11`; and, from `signoff_r9` before the RTL repairs, the latest
+clock pin (627.0 ps against 595 ps) and flat timing (setup -2.1 ps at SS,
+hold -19.4 ps at FF), since flat timing follows the top's sign-off run
+and was not run on `signoff_r11`. Global route of the top still runs with
+`-allow_congestion` (45 overflowing edges in `signoff_r11`), which
+detailed routing clears. The mutant runs of both levels leave a survivor
+in the repaired logic: at the top, `ready_l2` stuck at 0 in the register
+bridge's reissue condition (survivor 20), and in the slice, the wait
+count of `flc_meta_pipe` never counting for a marker, flush step or
+re-lookup (survivor 96). The sign-off bench does not kill them; the
+`make sim` runs `register_resets` and `evict_load_flush` exercise that
+logic and have not been run against these mutants.
 
-`runs/signoff.csv` is written by sign-off runs with `--record` and holds
-the figures of `signoff_r9`.
+`runs/signoff.csv` is written by sign-off runs with `--record`; its slice
+rows are those of `signoff_r11` and its top rows those of `signoff_r9`,
+since the top's run of `signoff_r11` gave no verdict.
 
 The sign-off command is used as installed; no item is open for a fault of
 the command itself. The global router's treatment of the top routing layer
