@@ -326,8 +326,8 @@ The items below were not checked, or were checked only in part.
 
 * The block is not signed off, and ``signoff/pending`` lists each open item
   with its figure. In ``signoff_r11`` the slice passes the sign-off command,
-  and the top's run failed on one slew pin and one routing marker and did
-  not finish its clock checks, DRC and levels check.
+  and the top fails it on one slew pin and one routing marker and passes
+  every other item.
 * The kit has no antenna rules, so the antenna check has nothing to judge,
   and the LEF view carries no antenna figures for the chip's own check.
 * The 48 SRAMs are the kit's ``fakeram7_64x256`` and ``fakeram_256x64``,

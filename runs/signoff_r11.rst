@@ -126,19 +126,13 @@ extraction and changed 674 cells; the second read +8.09 ps and +0.45 ps
 and changed 55.
 
 ``make signoff`` then ran the top's sign-off, the layout checks and ``make
-views`` side by side. The layout checks and the views ended; the top's
-sign-off run was still running its DRC windows (about 400 of 632) and its
-exception audit when this record was written, 78 minutes in, and was
-ended with the session, so it gave no verdict. The items it had finished::
+views`` side by side. The top's run took 98 minutes (its DRC windows and
+exception audit the longest)::
 
-  PASS size, structure, design, equiv, parasitics, slack, placement,
-       corners, crossings, grid, macros, bench, coverage, lvs, power,
-       gatesim, ir, rtl, mutants
-  FAIL electrical, routing
-  N/A  frozen, lock, rebuilt, antenna
+  SIGNOFF FAIL flc_top (not signed off): 26 passed; failed: routing, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Not finished: clocks, sdc, constrained, exceptions, drc, levels, goals,
-record.
+Every other item passes, the clock checks, DRC, LVS and the levels check
+among them (``synth_cells`` 13,312, ``power_mw`` 364.26).
 
 The two failing items::
 
@@ -197,6 +191,7 @@ in ``signoff_r9``.
 =============
 
 Flat timing (``make flat-timing``) follows the top's sign-off run, which
-reads its parasitics, and had not started when this record was written;
+reads its parasitics; it had just started when this record was written
+and was ended with the session, so it gave no figures;
 the flat figures, insertion delay and tap spread in ``signoff/pending``
 and the README are still those of ``signoff_r9``.

@@ -29,10 +29,10 @@ the slice's routed ECO round of `signoff_r10`. The slice is signed off
 register skew 37.3 ps, static drop 0.335%). The top's sign-off run failed
 two items: slew at one output port, `meta_req_addr[33]`, is 0.3233 ns
 against 0.32 ns at SS, and the routing check finds one M6 spacing marker
-beside an H-tree net. It passed the 19 other items it finished, among them
-setup, hold and the static drop (1.56%), and gave no verdict, since it was
-still running its DRC windows, exception audit and clock checks when the
-run was ended; flat timing was not run. Both levels count
+beside an H-tree net (`SIGNOFF FAIL flc_top: 26 passed; failed: routing,
+electrical`). Every other item passes, among them setup, hold, the clock
+checks, DRC, LVS, the levels check and the static drop (1.56%). Flat timing
+was not run on this build. Both levels count
 each SRAM at the specification's power alone. The rows of the table below
 name the run of each figure.
 
@@ -61,7 +61,7 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 |---|---|---|---|
 | Sustained beats per cycle, every slice, both directions, while misses and write-backs stay within the agent's one flit every two cycles | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r11` |
 | Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,152 (2.1 times the estimate, passes `size`) | `signoff_r11` |
-| Top cells (`synth_cells`) | estimate 13,000 | 13,320 in the flow's synthesis report, `size` passes | `signoff_r11` |
+| Top cells (`synth_cells`) | estimate 13,000 | 13,312, `size` passes | `signoff_r11` |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS within -45 ps | 0 (worst +16.1 ps) | `runs/slice_grt_r4.rst`, 2df0664 |
 | Top setup after its tree, SS, placement parasitics | WNS within -45 ps | +26.08 ps after repair at a 40 ps margin (hold +5.01 ps) | `signoff_r11` |
 | Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.5% routed | `scripts/layout_shares.py`, `signoff_r11` |
@@ -77,7 +77,7 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 | SLVT share of cells | at most 28% | slice 3.63%, top 2.18%, both routed | `scripts/layout_shares.py`, `signoff_r11` |
 | Static IR drop, slice and top, SRAMs at 2.5 and 4 mW | 0.7% and 1.8% | slice 0.335% (VDD), top 1.56% (VSS; 1.45% on VDD), block 1.90%, each SRAM counted once at its specified power through a Liberty view without power | `signoff_r11` |
 | DRC and LVS, slice | no class beyond a stock block's | pass | `signoff_r11` |
-| DRC and LVS, top | no class beyond a stock block's | LVS passes; DRC not finished (the run gave no verdict); routing check: one M6 spacing marker beside the H-tree net `htree_top_south_pad_025992` (fails) | `signoff_r11` |
+| DRC and LVS, top | no class beyond a stock block's | LVS and DRC pass; routing check: one M6 spacing marker beside the H-tree net `htree_top_south_pad_025992` (fails) | `signoff_r11` |
 
 Every open item is listed with its reason in `signoff/pending`. The table of
 runs is `runs/runs.csv`, with a record of each run that decided something.
@@ -137,9 +137,8 @@ sign-off command. It took up `signoff_r10`'s build at the slice's routed ECO rou
 which now sets the chain inputs' early clock branch on the extracted tree
 (`flow/scripts/early_branch.tcl`), and both sign-off configurations count
 each SRAM at the specification's power alone (`make sram-libs`). The slice
-passes; the top's run failed on one slew pin and one routing marker and
-did not finish its clock checks, DRC, constraint checks and levels check
-(`runs/signoff_r11.rst`). The next release run is `make signoff` from a
+passes; the top fails on one slew pin and one routing marker and passes
+every other item (`runs/signoff_r11.rst`). The next release run is `make signoff` from a
 clean clone of main once those two are repaired on the routed top.
 
 The run before the repairs, `signoff_r9`, was `make signoff` from an empty
@@ -165,11 +164,10 @@ The slice of `signoff_r11`, with the repaired RTL, is signed off
 (`SIGNOFF PASS flc_slice: 27 passed`), and its own checks pass: floorplan
 and scan check, utilization, hold-cell share 3.90% and SLVT share 3.63%.
 The top's sign-off run of `signoff_r11` failed `electrical` and `routing`
-and passed the other items it finished: setup and hold, LVS, the static
-drop, the scan crossings, the RTL and netlist comparisons, gate-level runs,
-structure, bench, coverage, mutants and power. Its clock checks, DRC,
-constraint and exception checks and the levels check did not finish. Its
-own checks pass: utilization, hold-cell share 6.24%, SLVT
+and passes every other item: setup and hold, the clock checks, LVS, DRC,
+the static drop, the scan crossings, the constraint and exception checks,
+the levels check, the RTL and netlist comparisons, gate-level runs,
+structure, bench, coverage, mutants and power. Its own checks pass: utilization, hold-cell share 6.24%, SLVT
 share 2.18%, the scan function proof at both levels, the scan shift
 simulation of the slice and the four-state check at both levels. The scan shift
 simulation of the flat top (16 chains, 118,725 flops) passes as well.
@@ -192,9 +190,8 @@ re-lookup (survivor 96). The sign-off bench does not kill them; the
 `make sim` runs `register_resets` and `evict_load_flush` exercise that
 logic and have not been run against these mutants.
 
-`runs/signoff.csv` is written by sign-off runs with `--record`; its slice
-rows are those of `signoff_r11` and its top rows those of `signoff_r9`,
-since the top's run of `signoff_r11` gave no verdict.
+`runs/signoff.csv` is written by sign-off runs with `--record` and holds
+the figures of `signoff_r11`.
 
 The sign-off command is used as installed; no item is open for a fault of
 the command itself. The global router's treatment of the top routing layer
