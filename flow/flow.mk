@@ -78,6 +78,16 @@ TOP_ECO_NDR_GUARD      ?=
 # hold cells on paths within the setup margin made as small as their hold
 # margin allows, after each round's repair (flc_shrink_hold_cells)
 TOP_ECO_SHRINK_HOLD    ?= 1
+# The last round repairs nothing by itself. It makes the driver of every net
+# whose extracted slew is within TOP_FIX_SLEW_UPSIZE percent of the limit
+# twice as strong (slew_drivers.tcl), and routes again each signal net that
+# the router left closer than the spacing table's 0.072 um to an H-tree
+# rule wire on TOP_FIX_NDR_LAYERS, with keep-outs beside that wire alone
+# (ndr_guard.tcl). signoff_r11's top failed sign-off on one port at
+# 0.3233 ns and on one M6 wire 0.064 um from an H-tree wire after both
+# rounds.
+TOP_FIX_SLEW_UPSIZE    ?= 5
+TOP_FIX_NDR_LAYERS     ?= M6 M7
 
 # $(call eco_repair,flow,results folder,from variant,variant,setup margin,hold margin,tag)
 # One round: extraction of the routed database, repair, incremental route.
@@ -201,7 +211,7 @@ slice-timing:
 	  | tee build/flc_slice/placed_timing.rpt
 
 # ---------------------------------------------------------------- top
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-round top-eco-finish top-done top-final
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-round top-eco-fix top-eco-finish top-done top-final
 
 # the synthesized netlist alone, which needs no slice views
 top-netlist:
@@ -245,13 +255,19 @@ top-eco-round: export ECO_SHRINK_HOLD = $(TOP_ECO_SHRINK_HOLD)
 top-eco-round:
 	$(call eco_repair,$(TOP_FLOW),build/flc_top/results/asap7/flc_top,base,base,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_TAG))
 
+top-eco-fix: export ECO_REPAIR = 0
+top-eco-fix: export ECO_SLEW_UPSIZE = $(TOP_FIX_SLEW_UPSIZE)
+top-eco-fix: export ECO_NDR_CONFLICTS = $(TOP_FIX_NDR_LAYERS)
+top-eco-fix:
+	$(call eco_repair,$(TOP_FLOW),build/flc_top/results/asap7/flc_top,base,base,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),fix)
+
 top-eco-finish:
 	$(call eco_finish,$(TOP_FLOW),base)
 
 top-final:
 	$(TOP_FLOW) finish
 
-# as slice-done
+# as slice-done, with the fix round after the repair rounds
 top-done:
 	$(TOP_FLOW) route
 	@if [ -f $(TOP_RESULTS)/eco.done ] && [ $(TOP_RESULTS)/eco.done -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
@@ -260,6 +276,7 @@ top-done:
 	  for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 	    $(MAKE) top-eco-round TOP_ECO_TAG=$$([ $$round -eq 1 ] && echo eco || echo eco_r$$round) || exit 1; \
 	  done; \
+	  $(MAKE) top-eco-fix || exit 1; \
 	  $(MAKE) top-eco-finish && touch $(TOP_RESULTS)/eco.done; \
 	fi
 	$(TOP_FLOW) finish

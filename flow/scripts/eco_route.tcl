@@ -94,111 +94,124 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# The chain inputs' early clock branch of the slice (post_cts.tcl) is set
-# on the extracted tree before any other repair (early_branch.tcl). A level
-# turns this on with ECO_EARLY_BRANCH, the ps before the mean clock arrival
-# at which the branch's registers stand. The SDC's port delays keep the
-# reference register chosen before, whose arrival this does not change.
-if { [info exists ::env(ECO_EARLY_BRANCH)] && $::env(ECO_EARLY_BRANCH) ne "" } {
-  source flow/scripts/early_branch.tcl
-  flc_trim_early_branches $::env(ECO_EARLY_BRANCH) 4.0 BUFx4f_ASAP7_75t_L 4
-  report_eco_timing "after the early branch"
-}
+# A round with ECO_REPAIR=0 repairs nothing by itself and takes only the
+# steps that its level turns on below.
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 
-# Slews first: the flow's last repair ran on estimated wires, and one
-# scan-enable net of 68 clock-gate SE pins came out at 0.336 ns against
-# 0.32 ns once extracted (signoff_r3). The margin is the flow's own.
-set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] && $::env(SLEW_MARGIN) ne "" ? $::env(SLEW_MARGIN) : 0}]
-# A level may repair to a margin of its own here (ECO_SLEW_MARGIN, percent),
-# since the nets that a round changes are judged on placement estimates.
-if { [info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne "" } {
-  set slew_margin $::env(ECO_SLEW_MARGIN)
-}
-set cap_margin  [expr {[info exists ::env(CAP_MARGIN)] && $::env(CAP_MARGIN) ne "" ? $::env(CAP_MARGIN) : 0}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if { $eco_repair } {
+  # The chain inputs' early clock branch of the slice (post_cts.tcl) is set
+  # on the extracted tree before any other repair (early_branch.tcl). A level
+  # turns this on with ECO_EARLY_BRANCH, the ps before the mean clock arrival
+  # at which the branch's registers stand. The SDC's port delays keep the
+  # reference register chosen before, whose arrival this does not change.
+  if { [info exists ::env(ECO_EARLY_BRANCH)] && $::env(ECO_EARLY_BRANCH) ne "" } {
+    source flow/scripts/early_branch.tcl
+    flc_trim_early_branches $::env(ECO_EARLY_BRANCH) 4.0 BUFx4f_ASAP7_75t_L 4
+    report_eco_timing "after the early branch"
+  }
 
-# A net whose extracted slew stays over the limit after repair_design,
-# which judges it on an estimate of its own, gets its loads split
-# (split_loads.tcl). A level turns this on with ECO_SPLIT_MARGIN, percent
-# under the cells' 320 ps limit, which is the specification's 0.32 ns.
-if { [info exists ::env(ECO_SPLIT_MARGIN)] && $::env(ECO_SPLIT_MARGIN) ne "" } {
-  source flow/scripts/split_loads.tcl
-  flc_split_loads 320.0 $::env(ECO_SPLIT_MARGIN) 8 BUFx12f_ASAP7_75t_R
-}
+  # Slews first: the flow's last repair ran on estimated wires, and one
+  # scan-enable net of 68 clock-gate SE pins came out at 0.336 ns against
+  # 0.32 ns once extracted (signoff_r3). The margin is the flow's own.
+  set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] && $::env(SLEW_MARGIN) ne "" ? $::env(SLEW_MARGIN) : 0}]
+  # A level may repair to a margin of its own here (ECO_SLEW_MARGIN, percent),
+  # since the nets that a round changes are judged on placement estimates.
+  if { [info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne "" } {
+    set slew_margin $::env(ECO_SLEW_MARGIN)
+  }
+  set cap_margin  [expr {[info exists ::env(CAP_MARGIN)] && $::env(CAP_MARGIN) ne "" ? $::env(CAP_MARGIN) : 0}]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
-source flow/scripts/hold_repair.tcl
-flc_repair_timing
+  # A net whose extracted slew stays over the limit after repair_design,
+  # which judges it on an estimate of its own, gets its loads split
+  # (split_loads.tcl). A level turns this on with ECO_SPLIT_MARGIN, percent
+  # under the cells' 320 ps limit, which is the specification's 0.32 ns.
+  if { [info exists ::env(ECO_SPLIT_MARGIN)] && $::env(ECO_SPLIT_MARGIN) ne "" } {
+    source flow/scripts/split_loads.tcl
+    flc_split_loads 320.0 $::env(ECO_SPLIT_MARGIN) 8 BUFx12f_ASAP7_75t_R
+  }
 
-# Hold repair leaves an endpoint under its margin where the cell would
-# have to go in front of the setup-critical branch too (RSZ-0064), and an
-# endpoint at +0.4 ps in this session read -0.4 ps at sign-off (signoff_r4). Such a miss gets a hold
-# cell on the one input along its fast path that has the most setup slack
-# to spare, so the slow branch keeps its timing.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_index 0
-for {set pass 0} {$pass < 4} {incr pass} {
-  # The paths are read out in full before any other timing query, which
-  # would free the timer's path objects.
-  set misses {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 100 \
-                      -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
-    set loads {}
-    foreach point [lrange [get_property $path_end points] 1 end] {
-      set pin [get_property $point pin]
-      if { [get_property $pin direction] eq "input" && ![get_property $pin is_port]
-           && ![get_property $pin is_register_clock] } {
-        lappend loads [get_full_name $pin]
+  source flow/scripts/hold_repair.tcl
+  flc_repair_timing
+
+  # Hold repair leaves an endpoint under its margin where the cell would
+  # have to go in front of the setup-critical branch too (RSZ-0064), and an
+  # endpoint at +0.4 ps in this session read -0.4 ps at sign-off (signoff_r4). Such a miss gets a hold
+  # cell on the one input along its fast path that has the most setup slack
+  # to spare, so the slow branch keeps its timing.
+  set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set hold_index 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    # The paths are read out in full before any other timing query, which
+    # would free the timer's path objects.
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100 \
+                        -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+      set loads {}
+      foreach point [lrange [get_property $path_end points] 1 end] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] eq "input" && ![get_property $pin is_port]
+             && ![get_property $pin is_register_clock] } {
+          lappend loads [get_full_name $pin]
+        }
+      }
+      lappend misses [list [get_property $path_end slack] $loads]
+    }
+
+    set mends [dict create]
+    foreach miss $misses {
+      lassign $miss hold_slack loads
+      set best ""
+      foreach load $loads {
+        set setup_slack [get_property [get_pins $load] slack_max]
+        if { $best eq "" || $setup_slack > [lindex $best 1] } {
+          set best [list $load $setup_slack]
+        }
+      }
+      if { $best ne "" && ![dict exists $mends [lindex $best 0]] } {
+        dict set mends [lindex $best 0] [list $hold_slack [lindex $best 1]]
       }
     }
-    lappend misses [list [get_property $path_end slack] $loads]
-  }
 
-  set mends [dict create]
-  foreach miss $misses {
-    lassign $miss hold_slack loads
-    set best ""
-    foreach load $loads {
-      set setup_slack [get_property [get_pins $load] slack_max]
-      if { $best eq "" || $setup_slack > [lindex $best 1] } {
-        set best [list $load $setup_slack]
+    # A hold cell adds 2.5 to 3 times at the slow corner what it adds at
+    # the fast one. Cells added ahead of a pin with less setup slack than
+    # the smallest cell's 30 ps at the slow corner broke setup in a trial.
+    set mended 0
+    dict for {load slacks} $mends {
+      lassign $slacks hold_slack setup_slack
+      set needed [expr {$::env(HOLD_SLACK_MARGIN) - $hold_slack}]
+      set budget [expr {($setup_slack - $::env(SETUP_SLACK_MARGIN)) / 3.0}]
+      if { $budget < 10.0 } {
+        utl::warn FLW 991 "eco_route: $load has [format %.1f $setup_slack] ps of setup slack, no room for hold"
+        continue
       }
+      set cell [lindex $hold_cells [expr {min(3, int(min($needed, $budget) / 15.0))}]]
+      insert_buffer -buffer_cell $cell -load_pins [list $load] \
+        -buffer_name eco_hold_$hold_index -net_name eco_hold_net_$hold_index
+      utl::info FLW 992 "eco_route: $cell before $load (hold [format %.1f $hold_slack] ps, setup [format %.1f $setup_slack] ps)"
+      incr hold_index
+      incr mended
     }
-    if { $best ne "" && ![dict exists $mends [lindex $best 0]] } {
-      dict set mends [lindex $best 0] [list $hold_slack [lindex $best 1]]
+    if { $mended == 0 } {
+      break
     }
   }
 
-  # A hold cell adds 2.5 to 3 times at the slow corner what it adds at
-  # the fast one. Cells added ahead of a pin with less setup slack than
-  # the smallest cell's 30 ps at the slow corner broke setup in a trial.
-  set mended 0
-  dict for {load slacks} $mends {
-    lassign $slacks hold_slack setup_slack
-    set needed [expr {$::env(HOLD_SLACK_MARGIN) - $hold_slack}]
-    set budget [expr {($setup_slack - $::env(SETUP_SLACK_MARGIN)) / 3.0}]
-    if { $budget < 10.0 } {
-      utl::warn FLW 991 "eco_route: $load has [format %.1f $setup_slack] ps of setup slack, no room for hold"
-      continue
-    }
-    set cell [lindex $hold_cells [expr {min(3, int(min($needed, $budget) / 15.0))}]]
-    insert_buffer -buffer_cell $cell -load_pins [list $load] \
-      -buffer_name eco_hold_$hold_index -net_name eco_hold_net_$hold_index
-    utl::info FLW 992 "eco_route: $cell before $load (hold [format %.1f $hold_slack] ps, setup [format %.1f $setup_slack] ps)"
-    incr hold_index
-    incr mended
-  }
-  if { $mended == 0 } {
-    break
+  # A level may swap the hold cells on setup-critical paths to the smallest
+  # size that keeps its hold margin (ECO_SHRINK_HOLD=1; hold_repair.tcl):
+  # the repairs above judge changed nets on placement estimates, and the
+  # top's first round left 16 agent registers at -45.2 ps behind an HB4xp67
+  # of the tree stage with 109.6 ps of hold slack (runs/top_agent_r1.rst).
+  if { [info exists ::env(ECO_SHRINK_HOLD)] && $::env(ECO_SHRINK_HOLD) eq "1" } {
+    flc_shrink_hold_cells $::env(SETUP_SLACK_MARGIN)
   }
 }
 
-# A level may swap the hold cells on setup-critical paths to the smallest
-# size that keeps its hold margin (ECO_SHRINK_HOLD=1; hold_repair.tcl):
-# the repairs above judge changed nets on placement estimates, and the
-# top's first round left 16 agent registers at -45.2 ps behind an HB4xp67
-# of the tree stage with 109.6 ps of hold slack (runs/top_agent_r1.rst).
-if { [info exists ::env(ECO_SHRINK_HOLD)] && $::env(ECO_SHRINK_HOLD) eq "1" } {
-  flc_shrink_hold_cells $::env(SETUP_SLACK_MARGIN)
+# Drivers of nets whose extracted slew stands within ECO_SLEW_UPSIZE
+# percent of the 320 ps limit are made twice as strong (slew_drivers.tcl).
+if { [info exists ::env(ECO_SLEW_UPSIZE)] && $::env(ECO_SLEW_UPSIZE) ne "" } {
+  source flow/scripts/slew_drivers.tcl
+  flc_upsize_slew_drivers 320.0 $::env(ECO_SLEW_UPSIZE)
 }
 
 report_eco_timing "after repair"
@@ -272,6 +285,15 @@ if { [file exists $drc_report] } {
   }
 }
 
+# Signal wires closer than the spacing table's 0.072 um to a rule wire, on
+# the layers in ECO_NDR_CONFLICTS, are routed again, with keep-outs beside
+# the rule wires they came near (ndr_guard.tcl).
+set ndr_segments {}
+if { [info exists ::env(ECO_NDR_CONFLICTS)] && $::env(ECO_NDR_CONFLICTS) ne "" } {
+  source flow/scripts/ndr_guard.tcl
+  set ndr_segments [flc_ndr_conflicts $::env(ECO_NDR_CONFLICTS) 0.072]
+}
+
 set removed 0
 foreach name [array names master_before] {
   if { [$block findInst $name] eq "NULL" } {
@@ -307,6 +329,8 @@ set ndr_guard {}
 if { [info exists ::env(ECO_NDR_GUARD)] && $::env(ECO_NDR_GUARD) ne "" } {
   source flow/scripts/ndr_guard.tcl
   set ndr_guard [flc_ndr_guard_add $::env(ECO_NDR_GUARD) 0.072 0.024]
+} elseif { [llength $ndr_segments] > 0 } {
+  set ndr_guard [flc_ndr_guard_add $::env(ECO_NDR_CONFLICTS) 0.072 0.024 $ndr_segments]
 }
 
 # The router can stop on a pin with no access point on a net that was not
