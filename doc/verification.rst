@@ -96,8 +96,12 @@ configuration runs the same bench without ``corners``.
    * - ``fill_written``
      - A fill against a line written since its miss, never-written lines, two
        misses on one entry with the second answered first, then random
-       traffic on one set.
-     - R3, R7, S1
+       traffic on one set. Then, on all eight slices, a read whose line is
+       evicted while its miss waits, under a load that evicts a new entry
+       into one of two full sets with every line. Memory answers after 400
+       cycles of load, and each read must leave within 1,000 cycles of the
+       answers (section 7.3).
+     - R3, R7, S1, eviction give-way
    * - ``flush``
      - Flush with the memory port stopped, ``flush_busy`` high until memory
        holds every written size, ``rst_l2_n`` right after, sizes read back.
@@ -126,7 +130,10 @@ configuration runs the same bench without ``corners``.
 
 Every run also checks that a read taken in the cycle of its line's
 eviction's first beat, or later, leaves ``read_out`` only after that line's
-last ``evict_out`` beat (the interface, section 8.1).
+last ``evict_out`` beat (the interface, section 8.1). It also times every
+register access during which neither reset was asserted, from the
+``clk_reg`` edge that raises ``reg_req`` to the rise of ``reg_ack``, against
+the limit of 6 cycles (the interface, section 2.2), and prints the longest.
 
 The sign-off bench already holds the twelve runs that it allows, so five more tests run
 under ``make sim`` alone. They are listed below with their bounds.
@@ -417,6 +424,33 @@ above is the result with this check.
 
     BENCH FAIL backpressure: slice 7 hit count went from 66 to 536870979 for one hit (cycle 9129, time 8298000)
 
+The draw on the RTL with the repaired register bridge left mutant 20 alive in
+the bridge's acknowledge state. It is listed below with the check that now
+catches it.
+
+===  ==============================================  ==========================================  ====================
+No.  Mutant                                          Effect                                      Outcome
+===  ==============================================  ==========================================  ====================
+20   ``flc_reg_bridge.sv``, state ``BRIDGE_ACK``,    ``ack_l2`` falls one cycle after it rises,  Caught by every run
+     ``ready_l2`` stuck at 0 in ``!ready_l2``        and the access is issued again while the    that accesses the
+                                                     request is held                             registers
+===  ==============================================  ==========================================  ====================
+
+With the mutant the bridge issues the access again every 6 ``clk_l2`` cycles
+(12 for a ``STATUS`` read) while the request is held, and each time raises
+``ack_l2`` for one cycle. ``reg_ack`` rises only at a ``clk_reg`` edge whose
+synchronizer samples one of these pulses, and the register port then holds it
+until the request falls, so ``reg_ack`` never falls early at the port. The
+repeated access writes the same value again and changes no register. What the
+port shows is the delay while ``reg_ack`` waits for a sampled pulse, so the
+access time of section 2 catches the mutant. Every run that accesses the
+registers fails, ``registers`` with the line below. On the unchanged RTL no
+access outside resets takes more than 5 cycles in any run.
+
+::
+
+    BENCH FAIL reg_ack rose 8 clk_reg cycles after reg_req for an access to 0000 outside resets, more than 6 (cycle 515, time 468000)
+
 7.1 Range unit, mutant 8
 ------------------------
 
@@ -518,6 +552,38 @@ Draw     Caught    Required  Survivors
 All      28 of 30  26        No. 7 and 24
 Control  19 of 20  14        No. 110
 =======  ========  ========  ==============
+
+The draw on the RTL in which eviction updates give way after a 64-cycle wait
+(the specification, section 3.3) left slice mutant 96 alive. It is listed
+below with the case that now catches it.
+
+=====  ===========================================  ==============================================  =======================
+No.    Mutant                                       Effect                                          Outcome
+=====  ===========================================  ==============================================  =======================
+96     ``flc_meta_pipe.sv``, term ``marker_req ||   Only a waiting read holds eviction updates      Caught by
+       flush_req || mb_replay_req`` of              back, so a flush step, the flush marker or a    ``fill_written``
+       ``lower_wait`` stuck at 0                    re-lookup waits for as long as evictions keep
+                                                    the down queue full
+=====  ===========================================  ==============================================  =======================
+
+The load runs of ``make sim`` reach this fault only after thousands of cycles,
+so ``fill_written`` now ends with a short case on all eight slices. A read
+misses, memory holds its answer, and the read's own line is evicted, so the
+fill masks the line and the read must be looked up again. Every slice
+meanwhile evicts a new entry into one of two sets with each line, so after
+four lines every eviction displaces a dirty victim and the down queue stays
+full. Memory answers after 400 cycles of this load. On the RTL each read
+leaves 145 cycles or less after the answers, against a bound of 1,000. With
+the mutant the re-lookups wait until the load stops, and the run fails with
+the line below.
+
+::
+
+    BENCH FAIL re-lookup under load: the reads of slices 0 1 2 3 4 5 6 7 have not left read_out 1000 cycles after their fills were released (cycle 8275, time 7522000)
+
+Mutants 20 and 96 were made in a copy of the RTL, mutant 96 in every slice,
+and run with the project's own Verilator build. The draws of ``signoff run``
+have not been repeated on this bench.
 
 7.4 Evict ingress, slice mutant 7
 ---------------------------------

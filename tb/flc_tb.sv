@@ -25,6 +25,7 @@ module flc_tb;
   localparam int  RECENT           = 16;
   localparam int  AGENT_ENTRIES    = 21;
   localparam int  TURN_PASSED      = 30;
+  localparam int  REG_ACK_LIMIT    = 6;
 
   // ---------------------------------------------------------------- clocks and resets
   real         period_ns;
@@ -187,6 +188,16 @@ module flc_tb;
   int          reg_low_cycles;
   longint      last_progress;
   realtime     l2_reset_time;
+
+  // register port handshake as seen at the last clk_reg edge
+  realtime     reg_reset_at;
+  realtime     reg_req_time;
+  longint      reg_req_cycle;
+  logic        reg_req_q;
+  logic        reg_ack_q;
+  logic        rst_reg_q;
+  int          reg_timed;
+  int          reg_ack_longest;
 
   // previous cycle's output handshake state, for stability checks
   logic [7:0]        evict_out_stall;
@@ -882,14 +893,40 @@ module flc_tb;
   endtask
 
   // ================================================================ register master
+  always @(posedge clk_l2)
+    if (!rst_l2_n)
+      reg_reset_at = $realtime;
+
+  // An access counts as outside resets when neither reset was low from the
+  // clk_reg cycle before the edge that raised reg_req until reg_ack rose.
   always @(posedge clk_reg) begin
+    int latency;
     reg_cycle = reg_cycle + 1;
     if (!rst_reg_n) begin
+      reg_reset_at = $realtime;
       reg_low_cycles = reg_low_cycles + 1;
       if (reg_low_cycles >= 4 && reg_ack !== 1'b0)
         fail("reg_ack is high during rst_reg_n");
     end else
       reg_low_cycles = 0;
+
+    // acknowledge latency
+    if (reg_req === 1'b1 && reg_req_q !== 1'b1) begin
+      reg_req_cycle = reg_cycle;
+      reg_req_time = $realtime;
+    end
+    if (rst_reg_n && rst_reg_q && reg_ack === 1'b1 && reg_ack_q !== 1'b1 && reg_reset_at < reg_req_time - 20.0) begin
+      latency = int'(reg_cycle - reg_req_cycle);
+      reg_timed++;
+      if (latency > reg_ack_longest)
+        reg_ack_longest = latency;
+      if (latency > REG_ACK_LIMIT)
+        fail($sformatf("reg_ack rose %0d clk_reg cycles after reg_req for an access to %h outside resets, more than %0d",
+                       latency, reg_addr, REG_ACK_LIMIT));
+    end
+    reg_req_q = reg_req;
+    reg_ack_q = reg_ack;
+    rst_reg_q = rst_reg_n;
   end
 
   // four-phase access; aborted is set when rst_reg_n cut it short
@@ -1137,6 +1174,14 @@ module flc_tb;
     l2_low_cycles = 0;
     l2_high_cycles = 0;
     reg_low_cycles = 0;
+    reg_reset_at = 0.0;
+    reg_req_time = 0.0;
+    reg_req_cycle = 0;
+    reg_req_q = 1'b0;
+    reg_ack_q = 1'b0;
+    rst_reg_q = 1'b0;
+    reg_timed = 0;
+    reg_ack_longest = 0;
     window_on = 0;
     window_cycles = 0;
     mem_reads = 0;
@@ -1209,6 +1254,8 @@ module flc_tb;
     endcase
 
     drain("end of test");
+    $display("register port: %0d accesses outside resets, reg_ack at most %0d clk_reg cycles after reg_req",
+             reg_timed, reg_ack_longest);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;

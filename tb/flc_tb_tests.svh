@@ -654,6 +654,89 @@ task automatic test_fill_written();
   l2_wait(2500);
   drain("random same set");
   read_back_all();
+
+  masked_read_under_load();
+endtask
+
+// ---------------------------------------------------------------- re-lookup under eviction load
+// A read misses and its line is evicted while the miss waits on memory, so
+// the fill masks the line and the read is looked up again. Meanwhile every
+// slice evicts a new entry into one of two full sets with each line, so
+// every eviction displaces a dirty victim and the down queue stays full.
+// Memory holds the answers until the load has built up. Eviction updates
+// give way to a re-lookup that has waited 64 cycles, and two down-queue slots
+// then free within 64 cycles at the northmost slice, so each read leaves
+// well inside RELOOKUP_BOUND of the answers' release.
+localparam int LOAD_BUILD     = 400;
+localparam int RELOOKUP_BOUND = 1000;
+
+function automatic logic [25:0] load_addr(input int s, input int n);
+  return {16'(16'h6100 + n), 8'(16 * s + 11 + 2 * (n % 2)), 2'(n % 4)};
+endfunction
+
+task automatic masked_read_under_load();
+  logic [25:0] waiting [8];
+  int          loaded  [8];
+  int          asked;
+  longint      start;
+  longint      released;
+  logic [7:0]  reading;
+  string       late;
+
+  mem_latency = 20;
+  mem_jitter = 0;
+  rsp_hold = 1;
+  asked = mem_reads;
+  for (int s = 0; s < 8; s++) begin
+    waiting[s] = {16'(16'h6000 + s), 8'(16 * s + 9), 2'(s % 4)};
+    rd_queue[s].push_back(waiting[s]);
+    loaded[s] = 0;
+  end
+  start = cycle;
+  while (mem_reads - asked < 8) begin
+    @(negedge clk_l2);
+    if (cycle - start > 1000)
+      fail($sformatf("re-lookup under load: only %0d of 8 misses reached memory", mem_reads - asked));
+  end
+
+  // the waiting read's line first, then new entries in the loaded sets
+  evict_over_read = 1;
+  for (int s = 0; s < 8; s++)
+    ev_queue[s].push_back(sized_line(waiting[s], 13 + s % 3));
+  start = cycle;
+  released = 0;
+  reading = 8'hFF;
+  while (reading != 8'h00) begin
+    @(negedge clk_l2);
+    for (int s = 0; s < 8; s++)
+      while (ev_queue[s].size() < 2) begin
+        ev_queue[s].push_back(random_sized(load_addr(s, loaded[s])));
+        loaded[s]++;
+      end
+    if (rsp_hold && cycle - start >= LOAD_BUILD) begin
+      rsp_hold = 0;
+      released = cycle;
+    end
+    if (!rsp_hold) begin
+      for (int s = 0; s < 8; s++)
+        if (reading[s] && rd_pending[s].size() == 0) begin
+          $display("re-lookup under load: slice %0d read left %0d cycles after the answers were released, %0d lines evicted",
+                   s, cycle - released, loaded[s]);
+          reading[s] = 1'b0;
+        end
+      if (cycle - released > RELOOKUP_BOUND) begin
+        late = "";
+        for (int s = 0; s < 8; s++)
+          if (reading[s])
+            late = {late, $sformatf(" %0d", s)};
+        report_state();
+        fail($sformatf("re-lookup under load: the reads of slices%s have not left read_out %0d cycles after their fills were released",
+                       late, RELOOKUP_BOUND));
+      end
+    end
+  end
+  evict_over_read = 0;
+  drain("re-lookup under load");
 endtask
 
 // ---------------------------------------------------------------- flush and invalidate
