@@ -57,23 +57,36 @@ proc flc_upsize_slew_drivers { limit_ps margin_pct } {
     if { $sta_net eq "" } {
       continue
     }
-    set worst 0.0
+    # clock nets are the tree's, never this step's
+    set pins [get_pins -quiet -of_objects $sta_net -filter "direction==input"]
     set clocked 0
-    set loads [concat [get_pins -quiet -of_objects $sta_net -filter "direction==input"] \
-                      [get_ports -quiet -of_objects $sta_net -filter "direction==output"]]
-    foreach pin $loads {
-      if { [get_property $pin is_register_clock] || [get_property $pin is_clock] } {
+    foreach pin $pins {
+      if { [llength [get_property $pin clocks]] > 0 } {
         set clocked 1
         break
       }
+    }
+    if { $clocked } {
+      continue
+    }
+
+    # output ports by name, since ports have no clock properties
+    set loads $pins
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "OUTPUT" } {
+        lappend loads [get_ports -quiet [$bterm getName]]
+      }
+    }
+    set worst 0.0
+    foreach load $loads {
       foreach property {slew_max_rise slew_max_fall} {
-        set slew [get_property $pin $property]
+        set slew [get_property $load $property]
         if { $slew ne "" && $slew > $worst } {
           set worst $slew
         }
       }
     }
-    if { $clocked || $worst <= $threshold } {
+    if { $worst <= $threshold } {
       continue
     }
     set driver ""
