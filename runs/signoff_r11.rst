@@ -141,8 +141,9 @@ The two failing items::
   fail rules/Metal_Spacing/M6: 2 in routing/violations.txt: htree_top_south_pad_025992 and net29857 at 210.572 74.496 um, htree_top_south_pad_025992 and net29857 at 210.576 74.496 um
 
 The slew pin is the output port ``meta_req_addr[33]``, driven by its port
-buffer ``output11073`` (``BUFx2_ASAP7_75t_L``) at 47.1 um, 25.7 um, 33 um
-from the pin at the south edge (read from the final database). The ECO
+buffer ``output11073`` (``BUFx2_ASAP7_75t_L``). The buffer stands at
+188.4 um, 102.9 um beside the agent, and the pin at 159.6 um on the south
+edge, so the net runs about 130 um (read from the final database). The ECO
 rounds judged the nets they changed on placement estimates, and split
 loads only of nets with more than one load. The routing marker lies between
 the south register band's H-tree pad net and a signal net; the sign-off
