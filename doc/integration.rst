@@ -32,7 +32,7 @@ Signal routing       M1 to M7, where M7 over the slices carries the H-tree alone
 Supply               M8 and M9 mesh, supply pins on M9 (section 4)
 Power                364 mW at TT on the workload run, as the top's drop
                      analysis totals it, of it 337.4 mW in the eight
-                     slices at 42.17 mW each (``signoff_r11``)
+                     slices at 42.17 mW each (``signoff_r12``)
 ===================  ===========================================================
 
 The block uses M1 to M9 over its whole outline, so chip wiring passes around
@@ -107,7 +107,7 @@ partition's input pins no ``max_transition``, so the view session adds
 ``max_transition : 320`` (ps) to every input pin and bus of each Liberty
 view it writes (``flow/scripts/view_limits.tcl``); a design that reads the
 views then holds the slices' inputs to the limit without an SDC line of
-its own. The views of ``signoff_r9`` carry it. Those of ``signoff_r8`` and
+its own. The views of ``signoff_r9`` and later runs carry it. Those of ``signoff_r8`` and
 of earlier runs were written before this step and carry no such limit, and
 there an integrator must set it in the SDC: before the top's line was added, ``scan_en`` reached the
 slices at up to 2.79 ns and the scan links at up to 0.64 ns in
@@ -138,21 +138,19 @@ release run. The latest measured figures are listed below.
 =================================================  ===================  =================  ========================
 Figure                                             SS                   FF                 Run
 =================================================  ===================  =================  ========================
-Slice registers after the slice's pin, mean        221.4 ps             137.5 ps           ``signoff_r9``, slice views
-Taps after the block's pin, tree stage             377.4 to 384.5 ps    not recorded       ``signoff_r9``, top
-Taps after the block's pin, routed                 349.6 to 366.9 ps    spread 17.0 ps     ``signoff_r9``, flat
-Any register or SRAM after the block's pin         534.3 to 627.0 ps    363.9 to 431.9 ps  ``signoff_r9``, flat
-Arrival spread over the block                      92.7 ps              68.0 ps            ``signoff_r9``, flat
+Slice registers after the slice's pin, mean        211.2 ps             130.6 ps           ``signoff_r12``, slice
+Taps after the block's pin, routed                 315.5 to 322.9 ps    244.5 to 252.2 ps  ``signoff_r12``, flat
+Any register or SRAM after the block's pin         501.7 to 579.0 ps    356.4 to 439.2 ps  ``signoff_r12``, flat
+Arrival spread over the block                      77.3 ps              82.8 ps            ``signoff_r12``, flat
 =================================================  ===================  =================  ========================
 
-The H-tree runs on M6 and M7 since ``signoff_r3``. In ``signoff_r9`` the
-latest pin stands inside a slice, 260.1 ps after its tap, and the block
-misses its insertion limit while its spread is within 100 ps. The flow
-has since moved the H-tree and the top's clock cells to SLVT and
-rebalanced the top's registers (the specification, section 12.3;
-``runs/top_tap_estimate_r1.rst``), which no sign-off run has yet. None of
-the figures above is therefore one to which the chip's tree can be
-balanced.
+The H-tree runs on M6 and M7, and its buffers and the top's clock cells
+are SLVT (the specification, section 12.3). In ``signoff_r12`` every
+register and SRAM is reached within the insertion limit and the spread is
+within 100 ps at both corners. The top's mean arrival in that run's
+sign-off is 505.8 ps at SS (``clock_latency_ns``). The run is not a
+release, so these figures are the latest measured and not yet the ones to
+publish.
 
 3.2 Scan shift
 --------------
@@ -193,9 +191,9 @@ section 11, sets (4 mW for each ``fakeram7_64x256`` and 2.5 mW for each
 =====  =====  ==========================================  ===============
 Level  Share  Measured                                    Run
 =====  =====  ==========================================  ===============
-Slice  0.7%   0.335% on VDD                               ``signoff_r11``
-Top    1.8%   1.56% on VSS, 1.45% on VDD, fed at pads     ``signoff_r11``
-Block  2.5%   1.90% (slice 0.335%, top 1.56%)             ``signoff_r11``
+Slice  0.7%   0.335% on VDD                               ``signoff_r12``
+Top    1.8%   1.56% on VSS, 1.45% on VDD, fed at pads     ``signoff_r12``
+Block  2.5%   1.90% (slice 0.335%, top 1.56%)             ``signoff_r12``
 =====  =====  ==========================================  ===============
 
 The shares assume that the chip's grid above M9 feeds each net at 16 um
@@ -203,10 +201,10 @@ pads on a 40 um grid, VDD and VSS half a pitch apart (the specification,
 section 11), and the top's sign-off runs since ``signoff_r3`` feed each net
 at such points. The drop in the chip's grid above those points is the
 chip's and is not part of the 2.5%. Both levels meet their shares in
-``signoff_r6`` to ``signoff_r11``, after the rail ends beside the slice's
+``signoff_r6`` to ``signoff_r12``, after the rail ends beside the slice's
 SRAMs were placed next to a feed (the specification, section 11) and the
 top's outer strips were fed across from the M8 straps over the slices. In
-``signoff_r11`` the top's worst drop is 11.0 mV on VSS (1.56%), with 0.24%
+``signoff_r12`` the top's worst drop is 11.0 mV on VSS (1.56%), with 0.24%
 of its share left.
 
 5 Resets
@@ -325,9 +323,8 @@ built, are written the same way by ``make slice-views``.
 The items below were not checked, or were checked only in part.
 
 * The block is not signed off, and ``signoff/pending`` lists each open item
-  with its figure. In ``signoff_r11`` the slice passes the sign-off command,
-  and the top fails it on one slew pin and one routing marker and passes
-  every other item.
+  with its figure. In ``signoff_r12`` both levels pass the sign-off command,
+  and flat timing across both levels misses by 0.6 ps of setup at SS and 2.4 ps of hold at FF.
 * The kit has no antenna rules, so the antenna check has nothing to judge,
   and the LEF view carries no antenna figures for the chip's own check.
 * The 48 SRAMs are the kit's ``fakeram7_64x256`` and ``fakeram_256x64``,
@@ -336,7 +333,7 @@ The items below were not checked, or were checked only in part.
   the specification, section 11 (4 mW and 2.5 mW at 1.1 GHz), read through
   a copy of its Liberty view without power, plus the switching power of the
   nets that its outputs drive: 21.19 mW for the six of a slice in
-  ``signoff_r11``. Every timing, power and IR figure that includes them is an
+  ``signoff_r12``. Every timing, power and IR figure that includes them is an
   estimate.
 * The static drop is analysed with the slices' current drawn at their
   centres, as the sign-off command models a partition. Current density is
@@ -344,12 +341,11 @@ The items below were not checked, or were checked only in part.
 * ``scripts/flat_timing.py`` reports the block's worst slack, each chain hop
   between slices and two lumped directions between the top and the slices.
   The L2 streams, the credits between slices and the scan links appear only in
-  the block's worst slack. Its run on ``signoff_r9`` linked the slice and the
+  the block's worst slack. Its run on ``signoff_r12`` linked the slice and the
   top of that one build.
 * Every scan chain was shifted in simulation on the routed levels of
-  ``signoff_r7`` (16 chains, 118,667 flops), but no test patterns or fault
+  ``signoff_r12`` (16 chains, 118,725 flops), but no test patterns or fault
   coverage are provided.
-* The views of ``signoff_r9`` come from databases that pass the sign-off
-  command at both levels (the top in a second run with two stale pending
-  rows removed), but the block's own flat targets are not met, so the
-  block is not signed off.
+* The views of ``signoff_r12`` come from databases that pass the sign-off
+  command at both levels, but flat timing is not met, so the block is not
+  signed off.

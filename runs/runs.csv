@@ -107,3 +107,5 @@ rtl_repairs_r1,flc_top,bench,,,,,,,"four faults at the ports repaired (read besi
 signoff_r10,flc_slice,signoff,3.2,0,3.4,0,0,10739.2,"make signoff from a clean clone of the repaired RTL; slice ECO round stopped on GRT-0703 after removing buffers, rerun without buffer removal; SIGNOFF FAIL flc_slice with 26 passed, failing port_skew at SS (50.9 ps against 45.45 ps, the up station's early branch); static drop 0.343% with each SRAM at its Liberty power plus the specified figure; top stopped in its tree stage (runs/signoff_r10.rst)"
 signoff_r11,flc_slice,signoff,0.5,0,3.8,0,0,10740,"signoff_r10's build taken up at the slice's routed ECO round, which delays the up station's early branch by one BUFx4f (51.6 to 26.6 ps before the mean); SIGNOFF PASS flc_slice with 27 passed after its stale pending row was removed; port skew 37.3 ps; each SRAM at its specified power through a Liberty view without power, static drop 0.335% (runs/signoff_r11.rst)"
 signoff_r11,flc_top,signoff,17.7,0,2.1,45,1,,"top built on the slice of signoff_r11; sign-off run failed electrical (meta_req_addr[33] 0.3233 ns at SS) and routing (one M6 spacing marker beside htree_top_south_pad_025992), SIGNOFF FAIL flc_top with 26 passed (slack, clocks, DRC, LVS, levels, ir 1.56% among them); hold cells 6.24%; flat timing not run (runs/signoff_r11.rst)"
+signoff_r12,flc_slice,signoff,0.5,0,3.8,0,0,10740.4,"make signoff's steps by hand from an empty build folder in a clean clone at 189ae4f, with the new bench cases pulled in before the slice's sign-off run; SIGNOFF PASS flc_slice with 27 passed, figures equal to signoff_r11's; control mutants 20 of 20 (runs/signoff_r12.rst)"
+signoff_r12,flc_top,signoff,17.5,0,2.1,45,0,4379.4,"top built on the slice of signoff_r12 with the fix round after both repair rounds (three port buffers upsized, net29857 routed again away from the H-tree wire); SIGNOFF PASS flc_top with 28 passed; worst slew 0.287 ns; hold cells 6.24%; flat timing fails by -0.6 ps setup at SS and -2.4 ps hold at FF, insertion 579.0 ps and spread 77.3 ps pass (runs/signoff_r12.rst)"

@@ -10,7 +10,7 @@ register port, the 544-bit pass-through bus and the clock H-tree.
 
 <img src="runs/top_routed.png" alt="Routed top with eight slices, M5 to M7" height="360">
 
-The routed top with its eight slices (M5 to M7) of `signoff_r11`, drawn by
+The routed top with its eight slices (M5 to M7) of `signoff_r12`, drawn by
 `scripts/layout_picture.py`: the bus and its three stations in the spine
 between the slice columns, the agent beside the two southern slices, and
 the H-tree's runs on M7 over the slices. `runs/slice_routed.png` shows the
@@ -21,18 +21,14 @@ The specification is `doc/specification.rst`, the ports and registers are in
 plan review is `doc/design_review.rst` and the test plan is
 `doc/verification.rst`.
 
-**The design is not signed off, and release 1.0 has not been made.** The
-latest build, `signoff_r11` (`runs/signoff_r11.rst`), carries the repaired
-RTL (`runs/rtl_repairs_r1.rst`) through `make signoff`, taken up again at
-the slice's routed ECO round of `signoff_r10`. The slice is signed off
-(`SIGNOFF PASS flc_slice: 27 passed`; setup +0.5 ps, hold +3.8 ps, port
-register skew 37.3 ps, static drop 0.335%). The top's sign-off run failed
-two items: slew at one output port, `meta_req_addr[33]`, is 0.3233 ns
-against 0.32 ns at SS, and the routing check finds one M6 spacing marker
-beside an H-tree net (`SIGNOFF FAIL flc_top: 26 passed; failed: routing,
-electrical`). Every other item passes, among them setup, hold, the clock
-checks, DRC, LVS, the levels check and the static drop (1.56%). Flat timing
-was not run on this build. Both levels count
+**Both levels pass the sign-off command, but the design is not signed off,
+and release 1.0 has not been made.** The latest build, `signoff_r12`
+(`runs/signoff_r12.rst`), carries the repaired RTL
+(`runs/rtl_repairs_r1.rst`) from an empty build folder through both levels,
+with the top's fix round after its repair rounds. Both sign-off runs pass
+(`SIGNOFF PASS flc_slice: 27 passed` and `SIGNOFF PASS flc_top: 28 passed`),
+and the own layout checks pass. Flat timing across both levels misses by
+0.6 ps of setup at SS and 2.4 ps of hold at FF, so the block's own targets are not all met. Both levels count
 each SRAM at the specification's power alone. The rows of the table below
 name the run of each figure.
 
@@ -59,25 +55,25 @@ of 309,881 um2 (0.310 mm2; the sign-off run reads 309,881.48 um2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained beats per cycle, every slice, both directions, while misses and write-backs stay within the agent's one flit every two cycles | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r11` |
-| Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,152 (2.1 times the estimate, passes `size`) | `signoff_r11` |
-| Top cells (`synth_cells`) | estimate 13,000 | 13,312, `size` passes | `signoff_r11` |
+| Sustained beats per cycle, every slice, both directions, while misses and write-backs stay within the agent's one flit every two cycles | 100% | 100.00% | bench `+test=workload` in both sign-off runs of `signoff_r12` |
+| Slice cells (`synth_cells`) | estimate 26,000; bar 78,000 | 55,152 (2.1 times the estimate, passes `size`) | `signoff_r12` |
+| Top cells (`synth_cells`) | estimate 13,000 | 13,312, `size` passes | `signoff_r12` |
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS within -45 ps | 0 (worst +16.1 ps) | `runs/slice_grt_r4.rst`, 2df0664 |
-| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | +26.08 ps after repair at a 40 ps margin (hold +5.01 ps) | `signoff_r11` |
-| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.5% routed | `scripts/layout_shares.py`, `signoff_r11` |
-| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +0.5 ps at SS (`up_in_flit[62]` into `u_up`), hold +3.8 ps at FF in shift mode | `signoff_r11` |
-| Port register skew, slice, every corner | 45.45 ps | 37.3 ps | `signoff_r11` |
-| Setup and hold, top, all modes, SS and FF, extracted | 0 | setup +17.7 ps at SS (clock gate enable `_19672__split1/ENA` from `meta_rsp_valid`), hold +2.1 ps at FF (a scan input in `u_cfg_bcast`); the `slack` item passes | `signoff_r11` |
-| Slew, top, every mode and corner | 0.32 ns | 0.3233 ns at SS on the output port `meta_req_addr[33]` (fails, one pin); every other pin, the slices' input pins included, met | `signoff_r11` |
-| Setup and hold, flat, both levels extracted, both modes | 0 | setup -2.1 ps at SS at clock gate enables in `u_slice6` and `u_slice7` (+184.7 ps at FF; shift mode met), hold -11.5 ps at SS and -19.4 ps at FF in both modes at the west slices' `evict_out_valid` registers; chain hops pass (least 112.3 ps) | `signoff_r9`, `scripts/flat_timing.py` |
-| Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 534.3 to 627.0 ps at SS, latest inside `u_slice3` (260.1 ps after its tap); routed taps 349.6 to 366.9 ps | `signoff_r9`, `scripts/flat_timing.py` |
-| Skew across the flat block | 100 ps | arrival spread 92.7 ps at SS, 68.0 ps at FF | `signoff_r9`, `scripts/flat_timing.py` |
-| Tap arrival spread at SS | 20 ps | 17.4 ps routed | `signoff_r9`, `scripts/flat_timing.py` |
-| Hold buffers, share of cell area | under 10% | slice 3.90%, top 6.24%, both routed | `scripts/layout_shares.py`, `signoff_r11` |
-| SLVT share of cells | at most 28% | slice 3.63%, top 2.18%, both routed | `scripts/layout_shares.py`, `signoff_r11` |
-| Static IR drop, slice and top, SRAMs at 2.5 and 4 mW | 0.7% and 1.8% | slice 0.335% (VDD), top 1.56% (VSS; 1.45% on VDD), block 1.90%, each SRAM counted once at its specified power through a Liberty view without power | `signoff_r11` |
-| DRC and LVS, slice | no class beyond a stock block's | pass | `signoff_r11` |
-| DRC and LVS, top | no class beyond a stock block's | LVS and DRC pass; routing check: one M6 spacing marker beside the H-tree net `htree_top_south_pad_025992` (fails) | `signoff_r11` |
+| Top setup after its tree, SS, placement parasitics | WNS within -45 ps | +26.08 ps after repair at a 40 ps margin (hold +5.01 ps) | `signoff_r12` |
+| Partition utilization at RTL freeze | 52% | 52.4% at synthesis, 60.5% routed | `scripts/layout_shares.py`, `signoff_r12` |
+| Setup and hold, slice, all modes, SS and FF, extracted | 0 | setup +0.5 ps at SS (`up_in_flit[62]` into `u_up`), hold +3.8 ps at FF in shift mode | `signoff_r12` |
+| Port register skew, slice, every corner | 45.45 ps | 37.3 ps | `signoff_r12` |
+| Setup and hold, top, all modes, SS and FF, extracted | 0 | setup +17.5 ps at SS (clock gate enable `_19672__split1/ENA` from `meta_rsp_valid`), hold +2.1 ps at FF (a scan input in `u_cfg_bcast`); the `slack` item passes | `signoff_r12` |
+| Slew, top, every mode and corner | 0.32 ns | 0.287 ns at SS, at an agent register's data pin; the slices' input pins included | `signoff_r12` |
+| Setup and hold, flat, both levels extracted, both modes | 0 | setup -0.6 ps at SS at a clock gate enable in `u_slice3` from its `evict_out_ready` input (shift mode met), hold -2.4 ps at FF in both modes at the north bus station from `bus_in`; chain hops pass (least 109.4 ps) | `signoff_r12`, `scripts/flat_timing.py` |
+| Insertion delay, root to any sink | 595 ps (225 ps tap to sink) | 501.7 to 579.0 ps at SS, latest inside `u_slice5` (256.1 ps after its tap); routed taps 315.5 to 322.9 ps | `signoff_r12`, `scripts/flat_timing.py` |
+| Skew across the flat block | 100 ps | arrival spread 77.3 ps at SS, 82.8 ps at FF | `signoff_r12`, `scripts/flat_timing.py` |
+| Tap arrival spread at SS | 20 ps | 7.4 ps routed | `signoff_r12`, `scripts/flat_timing.py` |
+| Hold buffers, share of cell area | under 10% | slice 3.90%, top 6.24%, both routed | `scripts/layout_shares.py`, `signoff_r12` |
+| SLVT share of cells | at most 28% | slice 3.63%, top 2.18%, both routed | `scripts/layout_shares.py`, `signoff_r12` |
+| Static IR drop, slice and top, SRAMs at 2.5 and 4 mW | 0.7% and 1.8% | slice 0.335% (VDD), top 1.56% (VSS; 1.45% on VDD), block 1.90%, each SRAM counted once at its specified power through a Liberty view without power | `signoff_r12` |
+| DRC and LVS, slice | no class beyond a stock block's | pass | `signoff_r12` |
+| DRC and LVS, top | no class beyond a stock block's | LVS, DRC and the routing check pass | `signoff_r12` |
 
 Every open item is listed with its reason in `signoff/pending`. The table of
 runs is `runs/runs.csv`, with a record of each run that decided something.
@@ -118,10 +114,14 @@ SIGNOFF_FLAGS=--record` also writes the runs' figures to `runs/signoff.csv`.
 Each level goes through the routed ECO stage once per global route
 (`slice-done`, `top-done`): one round at the slice and two at the top, each
 round on a fresh extraction of the routed database (`SLICE_ECO_ROUNDS`,
-`TOP_ECO_ROUNDS` in `flow/flow.mk`, `runs/top_eco_rounds_r1.rst`). From an empty build folder in a clean clone at
-6932ca5 it built the slice to GDS and views in 1 h 34 min and the top in a
-further 1 h 17 min at twelve threads, and the top's sign-off run took 49
-min (`signoff_r9`, `runs/signoff_r9.rst`). `make sim-powerup` runs the workload from twelve
+`TOP_ECO_ROUNDS` in `flow/flow.mk`, `runs/top_eco_rounds_r1.rst`). The top
+then runs its fix round (`top-eco-fix`), which repairs nothing by itself,
+doubles the drive of any net within 5% of the slew limit on its extracted
+parasitics and routes again any signal wire left closer than 0.072 um to
+an H-tree wire on M6 or M7. From an empty build folder in a clean clone at
+189ae4f it built the slice to GDS and views in 1 h 52 min and the top in a
+further 1 h 49 min at twelve threads (its fix round ran twice), and the
+top's sign-off run took 60 min (`signoff_r12`, `runs/signoff_r12.rst`). `make sim-powerup` runs the workload from twelve
 random register start states with the assertions on. The top's sign-off
 run, the layout checks and `make views` run side by side, and flat timing
 follows the sign-off run, whose parasitics it reads.
@@ -131,21 +131,19 @@ and a clean rebuild does not need it.
 
 ## Release
 
-Release 1.0 has not been made. The latest run, `signoff_r11`, is the
-first of the repaired RTL with both levels built and run through the
-sign-off command. It took up `signoff_r10`'s build at the slice's routed ECO round,
-which now sets the chain inputs' early clock branch on the extracted tree
-(`flow/scripts/early_branch.tcl`), and both sign-off configurations count
-each SRAM at the specification's power alone (`make sram-libs`). The slice
-passes; the top fails on one slew pin and one routing marker and passes
-every other item (`runs/signoff_r11.rst`). The next release run is `make signoff` from a
-clean clone of main once those two are repaired on the routed top.
+Release 1.0 has not been made. `signoff_r12` rebuilt both levels from an
+empty build folder in a clean clone at 189ae4f with the steps of `make
+signoff` run by hand. Three commits were pulled into the clone during the
+run: the testbench cases of 77d930f before the slice's sign-off run, the
+fix of the slew step in the top's fix round (f42c891) before that round
+ran again, and the removal of the top's two pending rows (7b3c0b7) before
+the top's sign-off run (`runs/signoff_r12.rst`). Both levels pass the
+sign-off command, but flat timing misses by 0.6 ps of setup at SS and 2.4 ps of hold at FF, so the run is
+not a release. The next release run is `make signoff` from a clean clone
+of main once flat timing is met.
 
-The run before the repairs, `signoff_r9`, was `make signoff` from an empty
-build folder in a clean clone at 6932ca5, then `make views` on the same
-build (`runs/signoff_r9.rst`). `signoff_r10` built the repaired RTL from an
-empty build folder in a clean clone at b351fcd and stopped in the top's
-tree stage (`runs/signoff_r10.rst`).
+The run before the RTL repairs, `signoff_r9`, was `make signoff` from an
+empty build folder in a clean clone at 6932ca5 (`runs/signoff_r9.rst`).
 
 `slice-eco-ties` patched a database routed before the tie cells were kept
 (`runs/slice_eco_ties.rst`, from 6d788b4); a clean rebuild does not need
@@ -160,38 +158,31 @@ coverage at both levels (in CI), the sign-off configurations with the
 locked limits, constraints by level and mode, both levels built from an
 empty build folder to GDS by one command with the routed ECO stage, the
 views for the top and the hand-off views with a manifest (`make views`).
-The slice of `signoff_r11`, with the repaired RTL, is signed off
-(`SIGNOFF PASS flc_slice: 27 passed`), and its own checks pass: floorplan
-and scan check, utilization, hold-cell share 3.90% and SLVT share 3.63%.
-The top's sign-off run of `signoff_r11` failed `electrical` and `routing`
-and passes every other item: setup and hold, the clock checks, LVS, DRC,
-the static drop, the scan crossings, the constraint and exception checks,
-the levels check, the RTL and netlist comparisons, gate-level runs,
-structure, bench, coverage, mutants and power. Its own checks pass: utilization, hold-cell share 6.24%, SLVT
-share 2.18%, the scan function proof at both levels, the scan shift
-simulation of the slice and the four-state check at both levels. The scan shift
-simulation of the flat top (16 chains, 118,725 flops) passes as well.
-The bus never crosses a slice, and M7 over the slices carries only the
-H-tree.
+Both levels of `signoff_r12`, with the repaired RTL, pass the sign-off
+command (`SIGNOFF PASS flc_slice: 27 passed`, `SIGNOFF PASS flc_top: 28
+passed`): setup and hold in every mode and corner, slew, the clock checks,
+LVS, DRC, routing, the static drop, the scan crossings, the constraint and
+exception checks, the levels check, the RTL and netlist comparisons,
+gate-level runs, structure, bench, coverage, mutants and power. The own
+layout checks pass at both levels: floorplan and scan check, utilization,
+hold-cell share (slice 3.90%, top 6.24%), SLVT share (3.63%, 2.18%), the
+scan function proof, the scan shift simulations of the slice and of the
+flat top (16 chains, 118,725 flops) and the four-state check. The bus never
+crosses a slice, and M7 over the slices carries only the H-tree.
 
-Open, with the figure and cause in `signoff/pending`: the top's slew at
-`meta_req_addr[33]` (0.3233 ns against 0.32 ns at SS) and its M6 spacing
-marker beside the H-tree net `htree_top_south_pad_025992`, both in
-`signoff_r11`; and, from `signoff_r9` before the RTL repairs, the latest
-clock pin (627.0 ps against 595 ps) and flat timing (setup -2.1 ps at SS,
-hold -19.4 ps at FF), since flat timing follows the top's sign-off run
-and was not run on `signoff_r11`. Global route of the top still runs with
-`-allow_congestion` (45 overflowing edges in `signoff_r11`), which
-detailed routing clears. The mutant runs of both levels leave a survivor
-in the repaired logic: at the top, `ready_l2` stuck at 0 in the register
-bridge's reissue condition (survivor 20), and in the slice, the wait
-count of `flc_meta_pipe` never counting for a marker, flush step or
-re-lookup (survivor 96). The sign-off bench does not kill them; the
-`make sim` runs `register_resets` and `evict_load_flush` exercise that
-logic and have not been run against these mutants.
+Open, with the figure and cause in `signoff/pending`: flat timing across
+both levels (setup -0.6 ps at SS at a clock gate enable inside `u_slice3`, fed from its `evict_out_ready` input, and hold -2.4 ps at FF at the north bus station, fed from `bus_in`). The clock limits of the flat block are met:
+every register is reached within 501.7 to 579.0 ps at SS against 595 ps,
+the arrival spread is 77.3 ps and the taps arrive within 7.4 ps. Global
+route of the top still runs with `-allow_congestion` (45 overflowing edges
+in `signoff_r12`), which detailed routing clears. The top's mutant runs
+leave survivor 20, in the register bridge's reissue logic. It repeats
+each access just after the bridge has seen the request fall, which shows
+at the ports only through a register-file reset in the next few cycles,
+and the sign-off bench does not catch it (the test plan, section 7).
 
 `runs/signoff.csv` is written by sign-off runs with `--record` and holds
-the figures of `signoff_r11`.
+the figures of `signoff_r12`.
 
 The sign-off command is used as installed; no item is open for a fault of
 the command itself. The global router's treatment of the top routing layer
