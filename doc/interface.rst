@@ -620,6 +620,12 @@ rst_reg_n                     The access is abandoned, and a write in it may or
 ============================  =================================================
 
 
+Once the master has lowered ``reg_req``, a write stands after ``rst_l2_n``
+only when ``rst_l2_n`` is first sampled low by ``clk_l2`` more than 3
+``clk_l2`` cycles (2.73 ns at 909 ps) before the first ``clk_reg`` edge at
+which ``reg_req`` is low. A reset sampled later leaves the register at its
+reset value.
+
 A read of a register returns its reset value once the access completes after
 ``rst_l2_n``, so ``CTRL`` and ``META_BASE`` must be written again.
 

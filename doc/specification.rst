@@ -374,10 +374,12 @@ to its start state and issues the captured request again once the register
 file is ready. An access lasts from its start until the bridge sees the
 request fall, so this covers an acknowledge still on its way to ``clk_reg``,
 and a write in it takes effect after the reset. The bridge sees the register
-file's reset 3 ``clk_l2`` cycles after it. The access is acknowledged at the
-``clk_reg`` edge at which the first synchronizer flop samples the bridge's
-acknowledge, and ``reg_ack`` rises two ``clk_reg`` edges later and stays high
-until the request falls. A read whose acknowledge was sampled before the
+file's reset 3 ``clk_l2`` cycles after it, and it sees the request fall at the
+third ``clk_l2`` edge after the ``clk_reg`` edge at which the port register
+samples ``reg_req`` low. The access is acknowledged at the ``clk_reg`` edge at
+which the first synchronizer flop samples the bridge's acknowledge, and
+``reg_ack`` rises two ``clk_reg`` edges later and stays high until the request
+falls. A read whose acknowledge was sampled before the
 bridge saw the reset therefore returns the value from before it, although
 ``reg_ack`` can rise up to two ``clk_reg`` cycles and 3 ``clk_l2`` cycles
 after the register file's reset (23 ns at 10 ns and 909 ps). The acknowledge

@@ -59,7 +59,10 @@ configuration runs the same bench without ``corners``.
        must stand, and one finished before the reset must be undone. A read
        acknowledged more than 23 ns after the register file's reset must
        return the reset value, and one acknowledged before ``rst_l2_n`` the
-       value before it (the interface, section 8.6).
+       value before it (the interface, section 8.6). Last, ``CTRL`` written
+       and its request lowered, with ``rst_l2_n`` asserted 0 to 20 cycles
+       later. The write must stand only when the reset is sampled more than
+       3 cycles before ``reg_req`` is low at the port.
      - R4, R9, S3, register access across ``rst_l2_n``
    * - ``reset_l2``
      - ``rst_l2_n`` alone in mid-traffic, pulses of 10 and 4 cycles, a
@@ -378,14 +381,15 @@ checked one.
 ``signoff run signoff/flc_top.toml --only mutants`` draws 30 mutants over all
 modules and 20 more in control logic, and runs all twelve runs against each.
 A mutant is caught when a run fails or hangs. The result of the draw at the
-default seed is given below.
+default seed in the top's sign-off run of ``signoff_r12`` is given below.
+That run used the bench before the trials that now catch mutant 20.
 
-=======  ========  ========  =========
-Draw     Caught    Required  Survivor
-=======  ========  ========  =========
-All      29 of 30  26        No. 8
+=======  ========  ========  ==============
+Draw     Caught    Required  Survivors
+=======  ========  ========  ==============
+All      28 of 30  26        No. 8 and 20
 Control  19 of 20  14        No. 94
-=======  ========  ========  =========
+=======  ========  ========  ==============
 
 Before the station turns were added to ``mshr``, the same draw left the three
 survivors listed below.
@@ -431,25 +435,62 @@ catches it.
 ===  ==============================================  ==========================================  ====================
 No.  Mutant                                          Effect                                      Outcome
 ===  ==============================================  ==========================================  ====================
-20   ``flc_reg_bridge.sv``, state ``BRIDGE_ACK``,    ``ack_l2`` falls one cycle after it rises,  Caught by every run
-     ``ready_l2`` stuck at 0 in ``!ready_l2``        and the access is issued again while the    that accesses the
-                                                     request is held                             registers
+20   ``flc_reg_bridge.sv`` line 141, ``ready_l2``    Every access is issued a second time once   Caught by
+     stuck at 0 in ``!ready_l2`` of state            the bridge sees ``reg_req`` fall, so a      ``registers``
+     ``BRIDGE_ACK``, in the logic of ``again`` only  finished write can stand over ``rst_l2_n``
 ===  ==============================================  ==========================================  ====================
 
-With the mutant the bridge issues the access again every 6 ``clk_l2`` cycles
-(12 for a ``STATUS`` read) while the request is held, and each time raises
-``ack_l2`` for one cycle. ``reg_ack`` rises only at a ``clk_reg`` edge whose
-synchronizer samples one of these pulses, and the register port then holds it
-until the request falls, so ``reg_ack`` never falls early at the port. The
-repeated access writes the same value again and changes no register. What the
-port shows is the delay while ``reg_ack`` waits for a sampled pulse, so the
-access time of section 2 catches the mutant. Every run that accesses the
-registers fails, ``registers`` with the line below. On the unchanged RTL no
-access outside resets takes more than 5 cycles in any run.
+The mutant changes only the register ``again``. In ``BRIDGE_ACK`` it is set in
+every cycle while the request is held, and ``ack_l2`` and the state follow the
+real condition. When the bridge sees the request fall, it returns to
+``BRIDGE_IDLE`` with ``again`` set and issues the captured access once more,
+without an acknowledge because the request is no longer held. The repeated
+access writes the same value again, and outside resets the port shows no
+difference. A ``rst_l2_n`` that meets the repeated access while it waits or is
+in flight sends it out again after the reset, so a write that had finished
+stands, contrary to the interface, section 8.6.
+
+``registers`` therefore ends with 21 trials in which ``CTRL`` is written with
+0x15, the master lowers ``reg_req`` at a falling ``clk_reg`` edge, and
+``rst_l2_n`` is asserted 0 to 20 ``clk_l2`` cycles later. The bench measures
+in each trial how long before the ``clk_reg`` edge at which the port samples
+``reg_req`` low the pin register sampled the reset, so the check applies at
+any phase of the two clocks. With a lead of more than 3 ``clk_l2`` cycles
+(2.73 ns) the write must stand, and with a shorter lead ``CTRL`` must read its
+reset value 0x3B. Leads within 50 ps of the boundary accept either value,
+because a synchronizer can then resolve either way. The outcomes of the three
+trials nearest the boundary are given below.
+
+======  =======  ===========  =============
+Offset  Lead     RTL          Mutant copy
+======  =======  ===========  =============
+0       3.78 ns  0x15         0x15
+1       2.92 ns  0x15         0x15
+2       2.06 ns  0x3B         0x15, fails
+======  =======  ===========  =============
+
+On the RTL the remaining 18 trials also read 0x3B. With the mutant in a copy
+of the RTL the run fails with the line below, after every earlier check of
+``registers`` has passed, and ``reset_l2`` passes.
+
+::
+
+    BENCH FAIL CTRL write whose reg_req fell before the bridge saw rst_l2_n (sampled 2.056 ns before reg_req low at the port, 2 cycles after reg_req fell) left CTRL at 00000015 after the reset (cycle 27600, time 25088000)
+
+The access time of section 2 catches a broader fault, made in a copy of the
+RTL, in which ``ready_l2`` is stuck at 0 for the whole condition, so that
+``ack_l2`` and the state follow it too. The bridge then issues the access
+again every 6 ``clk_l2`` cycles (12 for a ``STATUS`` read) while the request is
+held and raises ``ack_l2`` for one cycle each time. ``reg_ack`` rises only at
+a ``clk_reg`` edge whose synchronizer samples one of these pulses, so the
+access takes longer, and ``registers`` fails with the line below. On the
+unchanged RTL no access outside resets takes more than 5 cycles in any run.
 
 ::
 
     BENCH FAIL reg_ack rose 8 clk_reg cycles after reg_req for an access to 0000 outside resets, more than 6 (cycle 515, time 468000)
+
+The draw on the synthesized netlist has not been repeated with the new trials.
 
 7.1 Range unit, mutant 8
 ------------------------
@@ -544,13 +585,14 @@ The new cases are those of section 2 for ``workload``, ``misses``,
     14  BENCH FAIL watchdog: no transfer on any output for too long (cycle 11480, time 10436000)
     18  BENCH FAIL replacement by fill: slice 0 set 128 did not write back its least recent entry (cycle 6513, time 5920000)
 
-The result of the same command on the current bench is given below.
+The result of the same command on the current bench, in the slice's
+sign-off run of ``signoff_r12``, is given below.
 
 =======  ========  ========  ==============
 Draw     Caught    Required  Survivors
 =======  ========  ========  ==============
 All      28 of 30  26        No. 7 and 24
-Control  19 of 20  14        No. 110
+Control  20 of 20  14        None
 =======  ========  ========  ==============
 
 The draw on the RTL in which eviction updates give way after a 64-cycle wait
@@ -581,9 +623,9 @@ the line below.
 
     BENCH FAIL re-lookup under load: the reads of slices 0 1 2 3 4 5 6 7 have not left read_out 1000 cycles after their fills were released (cycle 8275, time 7522000)
 
-Mutants 20 and 96 were made in a copy of the RTL, mutant 96 in every slice,
-and run with the project's own Verilator build. The draws of ``signoff run``
-have not been repeated on this bench.
+Mutants 20 and 96 were first made in a copy of the RTL, mutant 96 in every
+slice, and run with the project's own Verilator build. The slice's draw in
+``signoff_r12`` then caught mutant 96 on the synthesized netlist.
 
 7.4 Evict ingress, slice mutant 7
 ---------------------------------

@@ -148,7 +148,7 @@ Least chain hop hold, FF          112.3 ps            109.4 ps
 ================================  ==================  ==================
 
 The clock limits of the flat block are now met: the SLVT H-tree of
-``runs/top_tap_estimate_r1.rst`` brings the taps in 35 to 44 ps earlier,
+``runs/top_tap_estimate_r1.rst`` brings the taps in 34 to 44 ps earlier,
 and the latest register, inside ``u_slice5``, stands 256.1 ps after its
 tap. The one setup miss is the clock gate enable ``_6863__split25/ENA`` in
 ``u_slice3`` (-0.63 ps, the only failing endpoint), which the slice's own
@@ -169,6 +169,6 @@ insertion delay is removed.
 
 ``make signoff`` itself was not run as one command: its steps were run by
 hand as listed at the top, so its exit status does not exist for this
-run. The slice's own sign-off run was not repeated after the bench
-changes that followed it, and the top's mutant survivor 20 is open
-(the verification plan, section 7).
+run. The trials that the bench's ``registers`` run gained after this run
+catch the top's survivor 20 in a copy of the RTL (the verification plan,
+section 7). Neither level's sign-off run was repeated with them.

@@ -242,6 +242,9 @@ task automatic test_registers();
 
   // CTRL across rst_l2_n, every tenth offset
   reset_access_sweep(120, 10);
+
+  // CTRL write finished, then rst_l2_n
+  write_then_reset_sweep(20);
 endtask
 
 // ---------------------------------------------------------------- CTRL access across rst_l2_n
@@ -346,6 +349,97 @@ endtask
 
 task automatic test_register_resets();
   reset_access_sweep(120, 1);
+endtask
+
+// ---------------------------------------------------------------- CTRL write before rst_l2_n
+// A completed CTRL write is issued again after rst_l2_n only while the bridge
+// has not seen reg_req fall. That holds when the pin register samples the
+// reset more than REQ_FALL_LEAD clk_l2 cycles before the clk_reg edge at
+// which the port register samples reg_req low, and the write then stands.
+// A reset sampled later leaves CTRL at its reset value. Edges closer than
+// REQ_FALL_MARGIN_NS to that boundary count as simultaneous, so either
+// outcome is accepted there.
+localparam int  REQ_FALL_LEAD      = 3;
+localparam real REQ_FALL_MARGIN_NS = 0.05;
+
+task automatic write_then_reset(input int offset, inout int kept, inout int undone);
+  logic [31:0] settled;
+  int          waited;
+  realtime     port_low;
+  realtime     sampled;
+  real         lead_ns;
+  real         boundary_ns;
+
+  // The request is driven at the falling clk_reg edge, so the rising edge
+  // at which the port register samples it is never in doubt.
+  @(negedge clk_reg);
+  reg_write = 1'b1;
+  reg_addr = REG_CTRL;
+  reg_wdata = CTRL_TRIAL;
+  reg_req = 1'b1;
+  waited = 0;
+  while (reg_ack !== 1'b1) begin
+    @(negedge clk_reg);
+    waited++;
+    if (waited > REG_TIMEOUT)
+      fail("CTRL write never acknowledged");
+  end
+  reg_req = 1'b0;
+
+  fork
+    begin
+      @(posedge clk_reg);
+      port_low = $realtime;
+      waited = 0;
+      while (reg_ack !== 1'b0) begin
+        @(negedge clk_reg);
+        waited++;
+        if (waited > REG_TIMEOUT)
+          fail("reg_ack stuck high after a CTRL write");
+      end
+    end
+    begin
+      l2_wait(offset);
+      reset_l2(4);
+    end
+  join
+
+  sampled = l2_reset_time + low_ns;
+  wait_accepting();
+  reg_read_word(REG_CTRL, settled);
+
+  lead_ns = port_low - sampled;
+  boundary_ns = REQ_FALL_LEAD * period_ns;
+  $display("CTRL write, rst_l2_n %0d clk_l2 cycles after reg_req fell: sampled %0.3f ns before reg_req low at the port, CTRL reads %h",
+           offset, lead_ns, settled);
+  if (lead_ns > boundary_ns + REQ_FALL_MARGIN_NS) begin
+    kept++;
+    if (settled !== CTRL_TRIAL)
+      fail($sformatf("CTRL write with rst_l2_n sampled %0.3f ns before reg_req low at the port (%0d cycles after reg_req fell) did not stand, CTRL reads %h",
+                     lead_ns, offset, settled));
+  end else if (lead_ns < boundary_ns - REQ_FALL_MARGIN_NS) begin
+    undone++;
+    if (settled !== CTRL_RESET)
+      fail($sformatf("CTRL write whose reg_req fell before the bridge saw rst_l2_n (sampled %0.3f ns before reg_req low at the port, %0d cycles after reg_req fell) left CTRL at %h after the reset",
+                     lead_ns, offset, settled));
+  end else if (settled !== CTRL_TRIAL && settled !== CTRL_RESET)
+    fail($sformatf("CTRL write with rst_l2_n %0d cycles after reg_req fell left CTRL at %h", offset, settled));
+
+  if (settled !== CTRL_RESET)
+    reg_write_word(REG_CTRL, CTRL_RESET);
+endtask
+
+task automatic write_then_reset_sweep(input int last);
+  int kept;
+  int undone;
+  kept = 0;
+  undone = 0;
+  for (int offset = 0; offset <= last; offset++)
+    write_then_reset(offset, kept, undone);
+  $display("CTRL write then rst_l2_n at offsets 0 to %0d: %0d kept, %0d undone, %0d at the boundary",
+           last, kept, undone, last + 1 - kept - undone);
+  if (kept == 0 || undone == 0)
+    fail("CTRL write then rst_l2_n did not reach both sides of the boundary");
 endtask
 
 // ---------------------------------------------------------------- metadata misses

@@ -176,10 +176,12 @@ every register is reached within 501.7 to 579.0 ps at SS against 595 ps,
 the arrival spread is 77.3 ps and the taps arrive within 7.4 ps. Global
 route of the top still runs with `-allow_congestion` (45 overflowing edges
 in `signoff_r12`), which detailed routing clears. The top's mutant runs
-leave survivor 20, in the register bridge's reissue logic. It repeats
-each access just after the bridge has seen the request fall, which shows
-at the ports only through a register-file reset in the next few cycles,
-and the sign-off bench does not catch it (the test plan, section 7).
+of `signoff_r12` left survivor 20, in the register bridge's reissue
+logic. It repeats each access just after the bridge has seen the request
+fall, which shows at the ports only through a register-file reset in the
+next few cycles. Trials added to `registers` after that run catch it in a
+copy of the RTL, and the sign-off runs have not been repeated with them
+(the test plan, section 7).
 
 `runs/signoff.csv` is written by sign-off runs with `--record` and holds
 the figures of `signoff_r12`.
