@@ -1,5 +1,5 @@
 ================================================================================
-Release run with the top's fix round (signoff_r12)
+Sign-off run with the top's fix round (signoff_r12)
 ================================================================================
 
 The build folder was lost between sessions, so this run rebuilt both
@@ -13,6 +13,8 @@ pending rows could follow the routed top:
   the slice's sign-off run started, and ``signoff run
   signoff/flc_slice.toml --record --out build/signoff/flc_slice`` ran beside
   the top's flow;
+* f42c891 (the fix round's slew step) and 7b3c0b7 (pending rows) were
+  pulled in later, as sections 2 and 3 say;
 * the top's sign-off run, ``make own-checks-layout``, ``make views`` and
   ``make flat-timing`` followed on the finished top, as ``make signoff``
   runs them.
