@@ -172,5 +172,7 @@ insertion delay is removed.
 ``make signoff`` itself was not run as one command: its steps were run by
 hand as listed at the top, so its exit status does not exist for this
 run. The trials that the bench's ``registers`` run gained after this run
-catch the top's survivor 20 in a copy of the RTL (the verification plan,
-section 7). Neither level's sign-off run was repeated with them.
+catch the top's survivor 20 in a copy of the RTL, and on the synthesized
+netlist in a run of the top's mutant check alone (29 of 30 caught; the
+verification plan, section 7). Neither level's full sign-off run was
+repeated with them.

@@ -179,9 +179,10 @@ in `signoff_r12`), which detailed routing clears. The top's mutant runs
 of `signoff_r12` left survivor 20, in the register bridge's reissue
 logic. It repeats each access just after the bridge has seen the request
 fall, which shows at the ports only through a register-file reset in the
-next few cycles. Trials added to `registers` after that run catch it in a
-copy of the RTL, and the sign-off runs have not been repeated with them
-(the test plan, section 7).
+next few cycles. Trials added to `registers` after that run catch it on
+the synthesized netlist in the top's mutant check (29 of 30 caught), but
+neither level's full sign-off run has been repeated with them (the test
+plan, section 7).
 
 `runs/signoff.csv` is written by sign-off runs with `--record` and holds
 the figures of `signoff_r12`.
