@@ -79,10 +79,13 @@ module flc_reg_bridge (
   // A register file reset at any point of an access, until the request is
   // seen to fall, sends the bridge back to IDLE. The access is then issued
   // again from the captured request once ready returns, even if the master
-  // has since let go, because its acknowledge may already be on the way to
-  // reg_ack. Only an access whose request is still held since it was taken
-  // raises the acknowledge again. A done in the cycle that rf_req is high
-  // belongs to an abandoned access and is ignored.
+  // has since let go, so that a write in it takes effect after the reset.
+  // The acknowledge is raised once for each access and held until the
+  // request is seen to fall, through a register file reset too, since once
+  // raised it may already have reached reg_ack. A reissued access raises it
+  // only if the request is still held, and it changes no read data once the
+  // acknowledge is up. A done in the cycle that rf_req is high belongs to an
+  // abandoned access and is ignored.
   always_ff @(posedge clk_l2) begin
     if (!l2_rst_n) begin
       state      <= BRIDGE_IDLE;
@@ -97,7 +100,8 @@ module flc_reg_bridge (
     end else begin
       rf_req <= 1'b0;
       if (!req_l2) begin
-        held <= 1'b0;
+        held   <= 1'b0;
+        ack_l2 <= 1'b0;
       end
       case (state)
         BRIDGE_IDLE: begin
@@ -119,8 +123,10 @@ module flc_reg_bridge (
             again <= 1'b1;
             state <= BRIDGE_IDLE;
           end else if (rf_done && !rf_req) begin
-            port_rdata <= rf_rdata;
-            state      <= BRIDGE_HOLD;
+            if (!ack_l2) begin
+              port_rdata <= rf_rdata;
+            end
+            state <= BRIDGE_HOLD;
           end
         end
         BRIDGE_HOLD: begin
@@ -136,12 +142,10 @@ module flc_reg_bridge (
         end
         BRIDGE_ACK: begin
           if (!req_l2) begin
-            ack_l2 <= 1'b0;
-            state  <= BRIDGE_IDLE;
+            state <= BRIDGE_IDLE;
           end else if (!ready_l2) begin
-            ack_l2 <= 1'b0;
-            again  <= 1'b1;
-            state  <= BRIDGE_IDLE;
+            again <= 1'b1;
+            state <= BRIDGE_IDLE;
           end
         end
         default: begin

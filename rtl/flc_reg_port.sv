@@ -38,14 +38,13 @@ module flc_reg_port (
 
   // The read data crosses as a held level. It is taken on the rising
   // acknowledge, which reaches this side two flops after the data settled.
-  // A clk_l2 reset can withdraw an acknowledge already on its way, so once
-  // reg_ack is high it is held until the request falls.
+  // The bridge holds its acknowledge until it sees the request fall.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= port_ack || (reg_ack && port_req);
+      reg_ack <= port_ack;
       if (port_ack && !reg_ack) begin
         reg_rdata <= port_rdata;
       end
