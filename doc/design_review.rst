@@ -216,9 +216,10 @@ its status is given in the last column.
      - A ``clk_l2`` reset hit a register access after it had started. The
        register file lost it, the bridge's ``clk_l2`` half still waited for
        completion, and ``reg_ack`` never rose until ``rst_reg_n``.
-     - On a ``clk_l2`` reset the bridge returns a started, unacknowledged
-       access to its start state and issues it again once the register file
-       is ready.
+     - On a ``clk_l2`` reset the bridge returns a started access to its
+       start state and issues it again once the register file is ready,
+       until it sees the request fall. Its acknowledge, once raised, is held
+       until then.
      - Fixed. ``+test=registers`` (``rst_l2_n`` swept across every handshake
        state of a status read).
    * - S4

@@ -237,7 +237,7 @@ Reset            Clock        Clears                             After the relea
 The memory side must reset its metadata port with ``rst_l2_n``, and it must
 commit every write accepted on ``meta_req`` before the reset. A register
 write that meets ``rst_l2_n`` takes effect after it. A read whose ``reg_ack``
-rises within 23 ns of the register file's reset can return the value from
+rises within 31 ns of the register file's reset can return the value from
 before the reset (the interface, section 8.6), so software reads
 configuration back only with an access that starts after the input readies
 have risen. The bus stations have no reset.

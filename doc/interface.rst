@@ -607,13 +607,16 @@ rst_l2_n, access started      The bridge returns the access to its start state
                               ready, until it has seen reg_req fall. A write in
                               it takes effect after the reset (a CMD flush then
                               runs), and may also have acted before it.
-rst_l2_n, acknowledged        The access is acknowledged two clk_reg edges
-                              before reg_ack rises. A read acknowledged before
-                              the bridge saw the reset returns the value from
-                              before it, and reg_ack can rise up to 23 ns after
+rst_l2_n, acknowledged        The bridge holds its acknowledge until it sees
+                              reg_req fall, and reg_ack rises at the third
+                              clk_reg edge after it. A read that the bridge
+                              acknowledges up to one clk_l2 cycle after the
+                              register file's reset can return the value from
+                              before it, with reg_ack rising up to 31 ns after
                               the register file's reset (the specification,
-                              section 5). reg_ack stays high until reg_req
-                              falls, and reg_rdata keeps its value.
+                              section 5). reg_ack rises once for each access
+                              and stays high until reg_req falls, and
+                              reg_rdata keeps its value.
 rst_reg_n                     The access is abandoned, and a write in it may or
                               may not have taken effect. A request held through
                               the reset is served as a new access after it.

@@ -376,14 +376,17 @@ request fall, so this covers an acknowledge still on its way to ``clk_reg``,
 and a write in it takes effect after the reset. The bridge sees the register
 file's reset 3 ``clk_l2`` cycles after it, and it sees the request fall at the
 third ``clk_l2`` edge after the ``clk_reg`` edge at which the port register
-samples ``reg_req`` low. The access is acknowledged at the ``clk_reg`` edge at
-which the first synchronizer flop samples the bridge's acknowledge, and
-``reg_ack`` rises two ``clk_reg`` edges later and stays high until the request
-falls. A read whose acknowledge was sampled before the
-bridge saw the reset therefore returns the value from before it, although
-``reg_ack`` can rise up to two ``clk_reg`` cycles and 3 ``clk_l2`` cycles
-after the register file's reset (23 ns at 10 ns and 909 ps). The acknowledge
-of a reissued access is raised only while the request is still held.
+samples ``reg_req`` low. The bridge raises its acknowledge once for each
+access and holds it until it sees the request fall, through a reset of the
+register file too. The acknowledge of a reissued access is raised only
+while the request is still held, and a reissue after the acknowledge leaves
+the read data as it was. ``reg_ack`` rises at the third ``clk_reg`` edge
+after the bridge raises its acknowledge and falls at the third after the
+bridge lowers it. An acknowledge raised up to one ``clk_l2`` cycle after
+the register file's reset can carry read data from before it, so a read can
+return the value from before the reset although ``reg_ack`` rises up to
+three ``clk_reg`` cycles and one ``clk_l2`` cycle after the register file's
+reset (31 ns at 10 ns and 909 ps).
 
 A write of ``STATUS_SEL`` reaches the register file's status inputs 5 cycles
 later, and a read of ``STATUS`` waits 6 cycles (``STATUS_WAIT``) before it

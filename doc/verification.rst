@@ -57,12 +57,22 @@ configuration runs the same bench without ``corners``.
        ``rst_l2_n`` asserted 0 to 120 cycles after ``reg_req`` rises in steps
        of 10. A write whose ``reg_ack`` rises after the register file's reset
        must stand, and one finished before the reset must be undone. A read
-       acknowledged more than 23 ns after the register file's reset must
+       acknowledged more than 31 ns after the register file's reset must
        return the reset value, and one acknowledged before ``rst_l2_n`` the
-       value before it (the interface, section 8.6). Last, ``CTRL`` written
+       value before it (the interface, section 8.6). Then ``CTRL`` written
        and its request lowered, with ``rst_l2_n`` asserted 0 to 20 cycles
        later. The write must stand only when the reset is sampled more than
-       3 cycles before ``reg_req`` is low at the port.
+       3 cycles before ``reg_req`` is low at the port. Last, with a master
+       that lowers ``reg_req`` at the first ``clk_reg`` edge that shows
+       ``reg_ack`` high and starts the next access at the first that shows
+       it low, ``CTRL`` written across ``rst_l2_n`` at every offset from 0
+       to 72 cycles after the request, each offset with a reset of 4 or 10
+       cycles and then no access, a read of ``ID`` or a read of ``CTRL`` in
+       turn, after four such trials of 0x20, 0x2B and 0x15 at offsets of
+       about 36 to 41 cycles. ``ID`` must read its value, ``CTRL`` the value
+       that section 8.6 gives for the offset, and the bench's handshake
+       monitor fails any ``reg_ack`` that rises while ``reg_req`` is low,
+       in every run.
      - R4, R9, S3, register access across ``rst_l2_n``
    * - ``reset_l2``
      - ``rst_l2_n`` alone in mid-traffic, pulses of 10 and 4 cycles, a
@@ -153,7 +163,8 @@ under ``make sim`` alone. They are listed below with their bounds.
      - Every line in memory when ``flush_busy`` falls
    * - ``register_resets``
      - The ``CTRL`` sweep of ``registers`` at every offset from 0 to 120
-       cycles, then the reads beside an eviction of ``collide``.
+       cycles, then the write with the next access at once at every offset
+       from 0 to 72 with both reset lengths and all three next accesses.
      - As ``registers``
    * - ``evict_load_reads``
      - Every slice offers an eviction beat in every cycle at random

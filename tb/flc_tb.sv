@@ -194,6 +194,7 @@ module flc_tb;
   realtime     reg_req_time;
   longint      reg_req_cycle;
   logic        reg_req_q;
+  logic        reg_req_qq;
   logic        reg_ack_q;
   logic        rst_reg_q;
   int          reg_timed;
@@ -910,6 +911,15 @@ module flc_tb;
     end else
       reg_low_cycles = 0;
 
+    // Four-phase handshake: reg_ack rises only in answer to a held request.
+    // This block sees a change of reg_ack one edge late and one of reg_req
+    // at its edge or one late, and an answer takes at least four edges, so
+    // reg_req must have been seen high at both edges before the one that
+    // shows reg_ack risen.
+    if (rst_reg_n && rst_reg_q && reg_ack === 1'b1 && reg_ack_q !== 1'b1 &&
+        !(reg_req_q === 1'b1 && reg_req_qq === 1'b1))
+      fail($sformatf("reg_ack rose while reg_req was low (address %h)", reg_addr));
+
     // acknowledge latency
     if (reg_req === 1'b1 && reg_req_q !== 1'b1) begin
       reg_req_cycle = reg_cycle;
@@ -924,6 +934,7 @@ module flc_tb;
         fail($sformatf("reg_ack rose %0d clk_reg cycles after reg_req for an access to %h outside resets, more than %0d",
                        latency, reg_addr, REG_ACK_LIMIT));
     end
+    reg_req_qq = reg_req_q;
     reg_req_q = reg_req;
     reg_ack_q = reg_ack;
     rst_reg_q = rst_reg_n;
@@ -1178,6 +1189,7 @@ module flc_tb;
     reg_req_time = 0.0;
     reg_req_cycle = 0;
     reg_req_q = 1'b0;
+    reg_req_qq = 1'b0;
     reg_ack_q = 1'b0;
     rst_reg_q = 1'b0;
     reg_timed = 0;

@@ -140,6 +140,17 @@ task automatic test_reset_reg();
 endtask
 
 // ---------------------------------------------------------------- register map and bridge resets
+// value written to CTRL in the accesses across rst_l2_n
+localparam logic [31:0] CTRL_TRIAL = 32'h0000_0015;
+// the access that follows a CTRL write across rst_l2_n at once
+localparam int FOLLOW_NONE     = 0;
+localparam int FOLLOW_ID       = 1;
+localparam int FOLLOW_CTRL     = 2;
+// last offset: the write's acknowledge crosses back about 50 clk_l2 cycles
+// after the request, and the reset lands after the bridge has seen reg_req
+// fall from about 62
+localparam int WRITE_READ_LAST = 72;
+
 task automatic test_registers();
   logic [31:0] value;
   bit aborted;
@@ -245,6 +256,24 @@ task automatic test_registers();
 
   // CTRL write finished, then rst_l2_n
   write_then_reset_sweep(20);
+
+  // CTRL write across rst_l2_n with the next access started at once: first
+  // a write of 0x20 with a reset of 10 cycles sampled about 39 clk_l2
+  // cycles after the request and a CTRL read, a write of 0x2B with a reset
+  // of 4 cycles sampled about 36 cycles after it and no access, and writes
+  // of 0x15 with resets sampled about 38 and 41 cycles after them and an ID
+  // read; then every offset up to WRITE_READ_LAST
+  begin
+    int kept;
+    int undone;
+    kept = 0;
+    undone = 0;
+    write_read_across_reset(37, 10, FOLLOW_CTRL, 32'h0000_0020, kept, undone);
+    write_read_across_reset(34, 4, FOLLOW_NONE, 32'h0000_002B, kept, undone);
+    write_read_across_reset(36, 4, FOLLOW_ID, CTRL_TRIAL, kept, undone);
+    write_read_across_reset(39, 4, FOLLOW_ID, CTRL_TRIAL, kept, undone);
+  end
+  write_read_sweep(WRITE_READ_LAST, 1'b0);
 endtask
 
 // ---------------------------------------------------------------- CTRL access across rst_l2_n
@@ -253,11 +282,16 @@ endtask
 // after the register file has taken the reset must stand, and one that has
 // finished before the pin register samples the reset must be undone by it.
 // A read's data crosses to clk_reg ahead of its acknowledge, so only a read
-// whose reg_ack rises more than READ_CROSSING_NS after the register file's
-// reset must return the state after it. A read acknowledged before the pin
-// register samples the reset returns the state before it.
-localparam logic [31:0] CTRL_TRIAL       = 32'h0000_0015;
-localparam real         READ_CROSSING_NS = 23.0;
+// whose reg_ack rises more than the read crossing after the register file's
+// reset must return the state after it: the bridge raises its acknowledge
+// at most one clk_l2 cycle after that reset with data from before it, and
+// reg_ack rises at the third clk_reg edge after. A read acknowledged before
+// the pin register samples the reset returns the state before it.
+localparam real         REG_PERIOD_NS = 10.0;
+
+function automatic real read_crossing_ns();
+  return 3.0 * REG_PERIOD_NS + period_ns;
+endfunction
 
 task automatic access_across_reset(input bit write, input int offset, inout int late, inout int early);
   logic [31:0] value;
@@ -308,7 +342,7 @@ task automatic access_across_reset(input bit write, input int offset, inout int 
     end else if (settled !== CTRL_TRIAL && settled !== CTRL_RESET)
       fail($sformatf("CTRL write across rst_l2_n (%0d cycles after reg_req) left CTRL at %h", offset, settled));
   end else begin
-    if (acked > applied + READ_CROSSING_NS) begin
+    if (acked > applied + read_crossing_ns()) begin
       late++;
       if (value !== CTRL_RESET)
         fail($sformatf("CTRL read acknowledged %0.1f ns after the register file's reset (rst_l2_n %0d cycles after reg_req) returned %h, not the value after the reset %h",
@@ -349,6 +383,7 @@ endtask
 
 task automatic test_register_resets();
   reset_access_sweep(120, 1);
+  write_read_sweep(WRITE_READ_LAST, 1'b1);
 endtask
 
 // ---------------------------------------------------------------- CTRL write before rst_l2_n
@@ -440,6 +475,161 @@ task automatic write_then_reset_sweep(input int last);
            last, kept, undone, last + 1 - kept - undone);
   if (kept == 0 || undone == 0)
     fail("CTRL write then rst_l2_n did not reach both sides of the boundary");
+endtask
+
+// ---------------------------------------------------------------- CTRL write across rst_l2_n, next access at once
+// The master lowers reg_req at the first falling clk_reg edge at which it
+// sees reg_ack high, and raises the next request at the first falling edge
+// at which it sees reg_ack low. CTRL is written, and rst_l2_n falls at the
+// falling clk_l2 edge offset + 1 after reg_req rises and is held low for
+// low cycles, so the pin register samples it about offset + 1.5 clk_l2
+// cycles after the request. Then follow
+// picks the access that starts at once: none (the master waits 12 clk_reg
+// cycles), a read of ID or a read of CTRL. The handshake monitor fails any
+// reg_ack that rises while reg_req is low. ID must read its value. CTRL
+// must hold the written value after the reset when the reset is sampled
+// more than REQ_FALL_LEAD clk_l2 cycles before the first clk_reg edge at
+// which reg_req is low at the port, and its reset value when sampled less
+// (the interface, section 8.6). A CTRL read that follows returns that
+// value too, or the value from before the reset where its reg_ack rises
+// within the read crossing of the register file's reset.
+
+task automatic write_read_across_reset(input int offset, input int low, input int follow,
+                                       input logic [31:0] written,
+                                       inout int kept, inout int undone);
+  logic [31:0] value;
+  logic [31:0] settled;
+  logic [15:0] target;
+  int          waited;
+  realtime     port_low;
+  realtime     read_rise;
+  realtime     sampled;
+  realtime     applied;
+  real         lead_ns;
+  real         boundary_ns;
+  string       trial;
+
+  target = (follow == FOLLOW_CTRL) ? REG_CTRL : REG_ID;
+  trial = $sformatf("CTRL write of %h, rst_l2_n %0d clk_l2 cycles after reg_req for %0d, %s",
+                    written, offset, low,
+                    follow == FOLLOW_NONE ? "no access after" : follow == FOLLOW_ID ? "ID read after" : "CTRL read after");
+  value = 32'h0;
+  read_rise = 0.0;
+  // The master looks at reg_ack and drives the request at falling clk_reg
+  // edges, so the rising edge at which the port register samples a change
+  // is never in doubt; reg_ack changes only at rising edges.
+  @(negedge clk_reg);
+  reg_write = 1'b1;
+  reg_addr = REG_CTRL;
+  reg_wdata = written;
+  reg_req = 1'b1;
+  fork
+    begin
+      l2_wait(offset);
+      reset_l2(low);
+    end
+    begin
+      waited = 0;
+      do begin
+        @(negedge clk_reg);
+        waited++;
+        if (waited > REG_TIMEOUT)
+          fail($sformatf("%s: the write was never acknowledged", trial));
+      end while (reg_ack !== 1'b1);
+      reg_req = 1'b0;
+      @(posedge clk_reg);
+      port_low = $realtime;
+      waited = 0;
+      do begin
+        @(negedge clk_reg);
+        waited++;
+        if (waited > REG_TIMEOUT)
+          fail($sformatf("%s: reg_ack stuck high after the write", trial));
+      end while (reg_ack !== 1'b0);
+      if (follow == FOLLOW_NONE) begin
+        repeat (12) @(negedge clk_reg);
+      end else begin
+        reg_write = 1'b0;
+        reg_addr = target;
+        reg_req = 1'b1;
+        waited = 0;
+        do begin
+          @(negedge clk_reg);
+          waited++;
+          if (waited > REG_TIMEOUT)
+            fail($sformatf("%s: the read was never acknowledged", trial));
+        end while (reg_ack !== 1'b1);
+        // reg_ack rose at the rising edge before this falling one
+        read_rise = $realtime - REG_PERIOD_NS / 2.0;
+        value = reg_rdata;
+        reg_req = 1'b0;
+        waited = 0;
+        do begin
+          @(negedge clk_reg);
+          waited++;
+          if (waited > REG_TIMEOUT)
+            fail($sformatf("%s: reg_ack stuck high after the read", trial));
+        end while (reg_ack !== 1'b0);
+      end
+    end
+  join
+
+  sampled = l2_reset_time + low_ns;
+  applied = sampled + 2.0 * period_ns;
+  reg_read_word(REG_CTRL, settled);
+  lead_ns = port_low - sampled;
+  boundary_ns = REQ_FALL_LEAD * period_ns;
+  $display("%s: sampled %0.3f ns before reg_req low at the port, read %h, CTRL reads %h",
+           trial, lead_ns, value, settled);
+
+  if (lead_ns > boundary_ns + REQ_FALL_MARGIN_NS) begin
+    kept++;
+    if (settled !== written)
+      fail($sformatf("%s: the write did not stand after the reset, CTRL reads %h", trial, settled));
+  end else if (lead_ns < boundary_ns - REQ_FALL_MARGIN_NS) begin
+    undone++;
+    if (settled !== CTRL_RESET)
+      fail($sformatf("%s: the reset came after the bridge saw reg_req fall, but CTRL reads %h", trial, settled));
+  end else if (settled !== written && settled !== CTRL_RESET)
+    fail($sformatf("%s: CTRL reads %h", trial, settled));
+
+  if (follow == FOLLOW_ID && value !== FLC_ID_VALUE)
+    fail($sformatf("%s: ID read returned %h", trial, value));
+  if (follow == FOLLOW_CTRL && value !== settled &&
+      !(value === written && read_rise <= applied + read_crossing_ns()))
+    fail($sformatf("%s: CTRL read returned %h with its reg_ack %0.1f ns after the register file's reset, CTRL reads %h",
+                   trial, value, read_rise - applied, settled));
+
+  if (settled !== CTRL_RESET)
+    reg_write_word(REG_CTRL, CTRL_RESET);
+endtask
+
+// Offsets 0 to last, from a reset before the request reaches the bridge to
+// one after the bridge sees reg_req fall. With every set, each offset runs
+// with both reset lengths and all three follows; otherwise the offset picks
+// one of each in turn.
+task automatic write_read_sweep(input int last, input bit every);
+  int kept;
+  int undone;
+  int trials;
+  kept = 0;
+  undone = 0;
+  trials = 0;
+  for (int offset = 0; offset <= last; offset++) begin
+    for (int low = 4; low <= 10; low += 6) begin
+      for (int follow = FOLLOW_NONE; follow <= FOLLOW_CTRL; follow++) begin
+        if (every || (follow == offset % 3 && low == ((offset / 3) % 2 == 0 ? 4 : 10))) begin
+          write_read_across_reset(offset, low, follow, CTRL_TRIAL, kept, undone);
+          trials++;
+        end
+      end
+    end
+  end
+  $display("CTRL write across rst_l2_n, next access at once, offsets 0 to %0d: %0d trials, %0d kept, %0d undone, %0d at the boundary",
+           last, trials, kept, undone, trials - kept - undone);
+  if (kept == 0 || undone == 0)
+    fail("CTRL write across rst_l2_n with the next access at once did not reach both sides of the boundary");
+  wait_accepting();
 endtask
 
 // ---------------------------------------------------------------- metadata misses
