@@ -29,7 +29,7 @@ bench with Verilator and runs every test. The runs are listed in the design's
 
 The runs are listed below with what each covers and the review findings it
 checks (Naartjie-FLC plan review). All twelve pass at full size. The bench
-item of the slice's sign-off run in ``signoff_r10`` reports 17.9 s of
+item of the slice's sign-off run in ``signoff_r13`` reports 20.3 s of
 simulation for its runs together (``rtl_simulation_s``), against a limit of
 40 s. The slice's sign-off
 configuration runs the same bench without ``corners``.
@@ -192,7 +192,7 @@ Figure                             Value       Source
 ``l2_beat_rate_pct``               100.00      ``+test=workload``, first full-size RTL
 ``read_in_ready`` after reset      259 cycles  Simulation of ``flc_top``, frozen RTL
 Other input readies after reset    260 cycles  Simulation of ``flc_top``, frozen RTL
-Slice's runs, together             17.9 s      ``signoff_r10``, ``rtl_simulation_s``
+Slice's runs, together             20.3 s      ``signoff_r13``, ``rtl_simulation_s``
 =================================  ==========  ===========================================
 
 3 Reference model and vectors
@@ -392,13 +392,12 @@ checked one.
 ``signoff run signoff/flc_top.toml --only mutants`` draws 30 mutants over all
 modules and 20 more in control logic, and runs all twelve runs against each.
 A mutant is caught when a run fails or hangs. The result of the draw at the
-default seed in the top's sign-off run of ``signoff_r12`` is given below.
-That run used the bench before the trials that now catch mutant 20.
+default seed in the top's sign-off run of ``signoff_r13`` is given below.
 
 =======  ========  ========  ==============
 Draw     Caught    Required  Survivors
 =======  ========  ========  ==============
-All      28 of 30  26        No. 8 and 20
+All      29 of 30  26        No. 8
 Control  19 of 20  14        No. 94
 =======  ========  ========  ==============
 
@@ -439,21 +438,20 @@ above is the result with this check.
 
     BENCH FAIL backpressure: slice 7 hit count went from 66 to 536870979 for one hit (cycle 9129, time 8298000)
 
-The draw on the RTL with the repaired register bridge left mutant 20 alive in
-the bridge's acknowledge state. It is listed below with the check that now
-catches it.
+The draw of ``signoff_r12`` left mutant 20 alive in the bridge's acknowledge
+state. It is listed below with the check that now catches it.
 
 ===  ==============================================  ==========================================  ====================
 No.  Mutant                                          Effect                                      Outcome
 ===  ==============================================  ==========================================  ====================
-20   ``flc_reg_bridge.sv`` line 141, ``ready_l2``    Every access is issued a second time once   Caught by
+20   ``flc_reg_bridge.sv`` line 146, ``ready_l2``    Every access is issued a second time once   Caught by
      stuck at 0 in ``!ready_l2`` of state            the bridge sees ``reg_req`` fall, so a      ``registers``
      ``BRIDGE_ACK``, in the logic of ``again`` only  finished write can stand over ``rst_l2_n``
 ===  ==============================================  ==========================================  ====================
 
 The mutant changes only the register ``again``. In ``BRIDGE_ACK`` it is set in
-every cycle while the request is held, and ``ack_l2`` and the state follow the
-real condition. When the bridge sees the request fall, it returns to
+every cycle while the request is held, and the state follows the real
+condition. When the bridge sees the request fall, it returns to
 ``BRIDGE_IDLE`` with ``again`` set and issues the captured access once more,
 without an acknowledge because the request is no longer held. The repeated
 access writes the same value again, and outside resets the port shows no
@@ -481,30 +479,15 @@ Offset  Lead     RTL          Mutant copy
 ======  =======  ===========  =============
 
 On the RTL the remaining 18 trials also read 0x3B. With the mutant in a copy
-of the RTL the run fails with the line below, after every earlier check of
+of the RTL of 7530006 the run fails with the line below, after every earlier check of
 ``registers`` has passed, and ``reset_l2`` passes.
 
 ::
 
     BENCH FAIL CTRL write whose reg_req fell before the bridge saw rst_l2_n (sampled 2.056 ns before reg_req low at the port, 2 cycles after reg_req fell) left CTRL at 00000015 after the reset (cycle 27600, time 25088000)
 
-The access time of section 2 catches a broader fault, made in a copy of the
-RTL, in which ``ready_l2`` is stuck at 0 for the whole condition, so that
-``ack_l2`` and the state follow it too. The bridge then issues the access
-again every 6 ``clk_l2`` cycles (12 for a ``STATUS`` read) while the request is
-held and raises ``ack_l2`` for one cycle each time. ``reg_ack`` rises only at
-a ``clk_reg`` edge whose synchronizer samples one of these pulses, so the
-access takes longer, and ``registers`` fails with the line below. On the
-unchanged RTL no access outside resets takes more than 5 cycles in any run.
-
-::
-
-    BENCH FAIL reg_ack rose 8 clk_reg cycles after reg_req for an access to 0000 outside resets, more than 6 (cycle 515, time 468000)
-
-In ``signoff run signoff/flc_top.toml --only lock,design,bench,coverage,mutants``
-on the bench with the new trials (7530006), the same draw catches 29 of 30,
-with mutant 20 caught on the synthesized netlist, and 19 of 20 control
-mutants (survivors 8 and 94). The runs took 26.7 s together.
+In the top's sign-off run of ``signoff_r13`` the same draw catches mutant 20
+with ``registers`` on the synthesized netlist.
 
 7.1 Range unit, mutant 8
 ------------------------
@@ -600,7 +583,7 @@ The new cases are those of section 2 for ``workload``, ``misses``,
     18  BENCH FAIL replacement by fill: slice 0 set 128 did not write back its least recent entry (cycle 6513, time 5920000)
 
 The result of the same command on the current bench, in the slice's
-sign-off run of ``signoff_r12``, is given below.
+sign-off run of ``signoff_r13``, is given below.
 
 =======  ========  ========  ==============
 Draw     Caught    Required  Survivors

@@ -109,3 +109,5 @@ signoff_r11,flc_slice,signoff,0.5,0,3.8,0,0,10740,"signoff_r10's build taken up 
 signoff_r11,flc_top,signoff,17.7,0,2.1,45,1,,"top built on the slice of signoff_r11; sign-off run failed electrical (meta_req_addr[33] 0.3233 ns at SS) and routing (one M6 spacing marker beside htree_top_south_pad_025992), SIGNOFF FAIL flc_top with 26 passed (slack, clocks, DRC, LVS, levels, ir 1.56% among them); hold cells 6.24%; flat timing not run (runs/signoff_r11.rst)"
 signoff_r12,flc_slice,signoff,0.5,0,3.8,0,0,10740.4,"make signoff's steps by hand from an empty build folder in a clean clone at 189ae4f, with the new bench cases pulled in before the slice's sign-off run; SIGNOFF PASS flc_slice with 27 passed, figures equal to signoff_r11's; control mutants 20 of 20 (runs/signoff_r12.rst)"
 signoff_r12,flc_top,signoff,17.5,0,2.1,45,0,4379.4,"top built on the slice of signoff_r12 with the fix round after both repair rounds (three port buffers upsized, net29857 routed again away from the H-tree wire); SIGNOFF PASS flc_top with 28 passed; worst slew 0.287 ns; hold cells 6.24%; flat timing fails by -0.6 ps setup at SS and -2.4 ps hold at FF, insertion 579.0 ps and spread 77.3 ps pass (runs/signoff_r12.rst)"
+signoff_r13,flc_slice,signoff,0.5,0,3.8,0,0,10740.4,"slice layout of signoff_r12 signed off again, since the register bridge repair changed the design's RTL that its run reads; SIGNOFF PASS flc_slice with 27 passed, figures equal to signoff_r12's (runs/signoff_r13.rst)"
+signoff_r13,flc_top,signoff,14.2,0,6.0,44,0,4407.1,"top rebuilt from synthesis at c20c49d (register bridge holds its acknowledge) on the slice of signoff_r12; first sign-off run failed only levels (slice run older than the RTL), after the slice was signed off again SIGNOFF PASS flc_top with 28 passed; worst slew 0.250 ns; hold cells 6.01%; flat timing meets setup (+1.6 ps at SS) and misses hold by -0.5 ps at FF (two north bus station registers from bus_in), insertion 576.2 ps and spread 77.2 ps pass (runs/signoff_r13.rst)"

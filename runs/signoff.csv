@@ -15,16 +15,16 @@ flc_slice,timed_endpoints,64537
 flc_slice,wire_length_um,626916
 flc_top,bench_cycles,6471
 flc_top,bench_l2_beat_rate_pct,100
-flc_top,cell_area_um2,4379.42
+flc_top,cell_area_um2,4407.1
 flc_top,core_area_um2,307298
 flc_top,die_area_um2,309881
 flc_top,excepted_endpoints,764
 flc_top,exceptions,6
-flc_top,hold_slack_ns,0.002127
+flc_top,hold_slack_ns,0.006014
 flc_top,max_delays_ns,10.909
 flc_top,period_ns,0.909
-flc_top,power_mw,364.258
-flc_top,setup_slack_ns,0.017512
-flc_top,synth_cells,13312
-flc_top,timed_endpoints,47880
-flc_top,wire_length_um,837952
+flc_top,power_mw,364.229
+flc_top,setup_slack_ns,0.014217
+flc_top,synth_cells,13690
+flc_top,timed_endpoints,47868
+flc_top,wire_length_um,836008
