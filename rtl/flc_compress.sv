@@ -36,6 +36,7 @@ module flc_compress
   output logic [SIZE_W-1:0]     md_size,
   output logic [1:0]            md_mode,
   output logic [2:0]            md_width,
+  output logic                  md_tail,
 
   output logic                  stat_compressed,
   output logic                  stat_raw
@@ -250,6 +251,7 @@ module flc_compress
     .md_size         (md_size),
     .md_mode         (md_mode),
     .md_width        (md_width),
+    .md_tail         (md_tail),
     .stat_compressed (stat_compressed),
     .stat_raw        (stat_raw)
   );

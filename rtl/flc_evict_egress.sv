@@ -30,6 +30,7 @@ module flc_evict_egress
   output logic [SIZE_W-1:0]     md_size,
   output logic [1:0]            md_mode,
   output logic [2:0]            md_width,
+  output logic                  md_tail,
 
   output logic                  stat_compressed,
   output logic                  stat_raw
@@ -131,5 +132,6 @@ module flc_evict_egress
   assign md_size  = head.size;
   assign md_mode  = head.mode;
   assign md_width = head.width;
+  assign md_tail  = tail_valid;
 
 endmodule

@@ -34,6 +34,7 @@ module flc_meta_cache
   input  logic [4:0]  md_size,
   input  logic [1:0]  md_mode,
   input  logic [2:0]  md_width,
+  input  logic        md_tail,
 
   // chain stations
   output logic        dn_valid,
@@ -71,6 +72,9 @@ module flc_meta_cache
   logic                   marker_take;
   logic                   marker_out;
   logic                   pipe_empty;
+  logic [1:0]             evict_queued;
+  logic                   evict_take;
+  logic                   evict_first;
 
   logic [25:0]            look_addr;
   logic [TRACK_DEPTH-1:0] look_match;
@@ -148,6 +152,9 @@ module flc_meta_cache
     .marker_req      (marker_req),
     .marker_take     (marker_take),
     .marker_out      (marker_out),
+    .evict_queued    (evict_queued),
+    .evict_take      (evict_take),
+    .evict_first     (evict_first),
     .accept_en       (accept_en),
     .accept_en_next  (accept_en_next),
     .invalidate_busy (invalidate_busy),
@@ -196,6 +203,7 @@ module flc_meta_cache
     .md_size         (md_size),
     .md_mode         (md_mode),
     .md_width        (md_width),
+    .md_tail         (md_tail),
     .up_valid        (up_valid),
     .up_flit         (up_flit),
     .up_ready        (up_ready),
@@ -213,6 +221,9 @@ module flc_meta_cache
     .marker_req      (marker_req),
     .marker_take     (marker_take),
     .pipe_empty      (pipe_empty),
+    .evict_queued    (evict_queued),
+    .evict_take      (evict_take),
+    .evict_first     (evict_first),
     .mb_idle_count   (mb_idle_count),
     .mb_wait_count   (mb_wait_count),
     .mb_replay_req   (mb_replay_req),

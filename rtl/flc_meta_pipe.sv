@@ -15,6 +15,7 @@ module flc_meta_pipe
   input  logic [4:0]   md_size,
   input  logic [1:0]   md_mode,
   input  logic [2:0]   md_width,
+  input  logic         md_tail,
 
   // fills for this slice
   input  logic         up_valid,
@@ -38,6 +39,9 @@ module flc_meta_pipe
   input  logic         marker_req,
   output logic         marker_take,
   output logic         pipe_empty,
+  output logic [1:0]   evict_queued,
+  output logic         evict_take,
+  input  logic         evict_first,
 
   // miss buffer
   input  logic [2:0]   mb_idle_count,
@@ -290,7 +294,7 @@ module flc_meta_pipe
       decide_zero = zero_req;
     else if (fill_held && !fill_issued && !ram_busy)
       decide_fill = 1'b1;
-    else if (md_held && room_one && !ram_busy && !evict_defer)
+    else if (md_held && room_one && !ram_busy && (!evict_defer || evict_first))
       decide_evict = 1'b1;
     else if (marker_req && room_one)
       decide_marker = 1'b1;
@@ -308,7 +312,8 @@ module flc_meta_pipe
   // Eviction updates are held back once a marker, flush step, re-lookup or
   // read has waited 64 cycles for them, until one of those is chosen.
   // Otherwise a steady stream of evictions takes every down-queue slot
-  // that frees. A read counts only while nothing but slots and priority
+  // that frees. The updates that a flush command waits for (evict_first,
+  // at most three) are not held back. A read counts only while nothing but slots and priority
   // holds it, so an eviction it waits on is never held back.
   assign lower_wait = marker_req || flush_req || mb_replay_req
                    || (head_valid && !head_blocked && mb_room && hq_room);
@@ -349,6 +354,11 @@ module flc_meta_pipe
       claimed         <= claimed_next;
       reads_in_flight <= reads_in_flight_next;
     end
+
+  // Eviction updates queued here and in the egress queue, at most three:
+  // the held one, the egress head (md_valid) and the one behind it.
+  assign evict_queued = 2'(md_held) + 2'(md_valid) + 2'(md_tail);
+  assign evict_take   = decide_evict;
 
   assign zero_take      = decide_zero;
   assign flush_take     = decide_flush;

@@ -22,6 +22,11 @@ module flc_meta_sequencer (
   input  logic       marker_take,
   input  logic       marker_out,
 
+  // eviction updates of lines that have left evict_out
+  input  logic [1:0] evict_queued,
+  input  logic       evict_take,
+  output logic       evict_first,
+
   output logic       accept_en,
   output logic       accept_en_next,
   output logic       invalidate_busy,
@@ -78,22 +83,37 @@ module flc_meta_sequencer (
   localparam logic [1:0] FL_IDLE   = 2'd0;
   localparam logic [1:0] FL_WALK   = 2'd1;
   localparam logic [1:0] FL_MARKER = 2'd2;
+  localparam logic [1:0] FL_DRAIN  = 2'd3;
 
   logic [1:0] fl_state;
   logic [7:0] fl_set;
   logic [2:0] markers_queued;
+  logic [1:0] drain_left;
+  logic [1:0] drain_now;
 
-  // a new command restarts the walk from set 0 and still sends one marker
+  // A command first lets the eviction updates that are queued when it
+  // arrives be written: those of lines that left evict_out before it. The
+  // walk then starts from set 0, so it finds them in the ways. Updates
+  // queued later wait behind the walk's steps as before.
+  assign drain_now = evict_queued - 2'(evict_take);
+
+  // a new command restarts the walk in the same way and still sends one marker
   always_ff @(posedge clk)
     if (!rst_n) begin
       fl_state       <= FL_IDLE;
       fl_set         <= 8'd0;
+      drain_left     <= 2'd0;
       markers_queued <= 3'd0;
     end else begin
       markers_queued <= markers_queued + 3'(marker_take) - 3'(marker_out);
       if (cmd_flush) begin
-        fl_state <= FL_WALK;
-        fl_set   <= 8'd0;
+        fl_state   <= (drain_now == 2'd0) ? FL_WALK : FL_DRAIN;
+        fl_set     <= 8'd0;
+        drain_left <= drain_now;
+      end else if ((fl_state == FL_DRAIN) && evict_take) begin
+        drain_left <= drain_left - 2'd1;
+        if (drain_left == 2'd1)
+          fl_state <= FL_WALK;
       end else if ((fl_state == FL_WALK) && flush_take) begin
         fl_set <= fl_set + 8'd1;
         if (fl_set == 8'd255)
@@ -103,9 +123,10 @@ module flc_meta_sequencer (
       end
     end
 
-  assign flush_req  = fl_state == FL_WALK;
-  assign flush_set  = fl_set;
-  assign marker_req = fl_state == FL_MARKER;
-  assign flush_busy = (fl_state != FL_IDLE) || (markers_queued != 3'd0);
+  assign evict_first = fl_state == FL_DRAIN;
+  assign flush_req   = fl_state == FL_WALK;
+  assign flush_set   = fl_set;
+  assign marker_req  = fl_state == FL_MARKER;
+  assign flush_busy  = (fl_state != FL_IDLE) || (markers_queued != 3'd0);
 
 endmodule

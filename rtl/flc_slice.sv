@@ -86,6 +86,7 @@ module flc_slice
   logic [SIZE_W-1:0]   md_size;
   logic [1:0]          md_mode;
   logic [2:0]          md_width;
+  logic                md_tail;
 
   logic                dn_valid;
   logic [FLIT_W-1:0]   dn_flit;
@@ -133,6 +134,7 @@ module flc_slice
     .md_size          (md_size),
     .md_mode          (md_mode),
     .md_width         (md_width),
+    .md_tail          (md_tail),
     .stat_compressed  (stat_compressed),
     .stat_raw         (stat_raw)
   );
@@ -180,6 +182,7 @@ module flc_slice
     .md_size         (md_size),
     .md_mode         (md_mode),
     .md_width        (md_width),
+    .md_tail         (md_tail),
     .dn_valid        (dn_valid),
     .dn_flit         (dn_flit),
     .dn_ready        (dn_ready),
