@@ -643,9 +643,11 @@ accepted on ``meta_req`` before the reset is committed.
 8.8 Commands, flush and reset
 -----------------------------
 
-A flush command starts the flush sequencer of every slice. Each one writes back
-every dirty entry, clearing dirty, and then sends a flush marker after every
-write-back queued before it. The agent records a slice's marker once every flit
+A flush command starts the flush sequencer of every slice. Each one first lets
+the eviction updates still queued when the command arrives be written (at most
+three: lines whose last beat has left ``evict_out`` and whose update waits for
+a down-queue slot), then writes back every dirty entry, clearing dirty, and
+sends a flush marker after every write-back queued before it. The agent records a slice's marker once every flit
 ahead of it in its column has been accepted on ``meta_req``, and
 ``TOP_STATUS.flush_busy`` falls when all eight markers are recorded. Because
 accepted writes survive ``rst_l2_n``, memory then holds every flushed size, and
@@ -672,7 +674,8 @@ Step  Event
 
 
 The commands meet as follows. A flush written while ``flush_busy`` is 1
-restarts every slice's walk at set 0, and ``flush_busy`` falls once all eight
+restarts every slice's sequencer in the same way, with the updates queued at
+the new command and then the walk from set 0, and ``flush_busy`` falls once all eight
 markers recorded after the command are in. A marker of the earlier walk that
 is still on its way to the agent counts for its slice, so software waits for
 ``flush_busy`` to fall before it writes another flush. A flush written during

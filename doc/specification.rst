@@ -211,7 +211,8 @@ re-lookup or read lookup has waited 64 consecutive cycles without being
 chosen, eviction updates are held back until one of them is chosen. A read
 lookup counts only while down-queue slots or priority alone hold it, that is
 with a miss-buffer entry and a hit-queue slot free and no eviction of its line
-pending. Invalidate steps and fill installs are never held back.
+pending. Invalidate steps, fill installs and the eviction updates that a flush
+command waits for (rule 6 of section 4.3) are never held back.
 
 Allocation takes an empty way first, else the least recently used one. A read
 hit, an eviction update and a fill that installs a line make their way the most
@@ -324,9 +325,10 @@ The rules below settle the cases where requests meet on one entry. Rules 4 and
    lookup, plus any eviction to that entry still in the pipeline. Every
    eviction to the entry while the miss is outstanding adds its line.
 5. A held victim write-back leaves before any later local flit.
-6. A flush command starts the flush walk of every slice. It writes back every
-   dirty entry, clearing dirty, and then sends a flush marker after every
-   write-back queued before it. The agent records a marker only when its
+6. A flush command starts the flush sequencer of every slice. It first lets
+   the eviction updates that are queued when the command arrives be written,
+   then walks every set, writes back every dirty entry, clearing dirty, and
+   sends a flush marker after every write-back queued before it. The agent records a marker only when its
    request stage and ``meta_req`` are empty, so every flit ahead of the marker
    in that column has been accepted. The top's flush status is busy until all
    eight markers since the last flush command have been recorded.
@@ -335,11 +337,17 @@ The rules below settle the cases where requests meet on one entry. Rules 4 and
    crosses a reset. With rule 6, a completed flush guarantees that memory
    holds the flushed sizes.
 
-A flush covers the metadata writes done before the walk reaches their set.
-Lines evicted after the walk has passed their set stay dirty, so software
-stops the eviction streams and waits until the last accepted line has left
-``evict_out`` before it writes the command. A new flush command restarts the
-walk at set 0, and a flush during an invalidate waits for the sweep.
+A line's metadata update is written after its last beat has left
+``evict_out``. Until then it waits in the slice's two-entry update queue and
+as the pipeline's held update, at most three updates in all, for a
+down-queue slot. The sequencer counts those updates when the command arrives
+and starts its walk at set 0 once they have been written, so a flush covers
+every line whose last beat left ``evict_out`` before the command, and the
+metadata writes done before the walk reaches their set. Lines evicted after
+the walk has passed their set stay dirty, so software stops the eviction
+streams and waits until the last accepted line has left ``evict_out`` before
+it writes the command. A new flush command restarts the sequencer in the
+same way, and a flush during an invalidate waits for the sweep.
 
 The message protocol and the metadata pipeline are model-checked in Murphi
 under ``make model``. The models and what they leave out are described in the

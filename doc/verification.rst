@@ -120,8 +120,17 @@ configuration runs the same bench without ``corners``.
        holds every written size, ``rst_l2_n`` right after, sizes read back.
        Invalidate sweep length, dirty sizes dropped. A dirty line of way 0 is
        looked up just before an invalidate, and after it both that line and
-       the same tag in another set must miss.
-     - R2, R4, S2
+       the same tag in another set must miss. Then nine trials in slice 3
+       (also ``+test=flush_queued`` alone): both ways of sets 1 to 18 made
+       dirty, the memory port stopped, 10 to 18 lines that displace dirty
+       victims, two lines of set 0 and one of set 200, and ``CMD.flush``
+       once no line has left ``evict_out`` for 100 cycles, with the port
+       held 300 cycles more. When ``flush_busy`` reads 0, memory must hold
+       every line that left ``evict_out`` before ``reg_req`` rose for the
+       command (the interface, section 8.8). With 14 to 16 victims the
+       updates of set 0's lines are still queued when the command arrives;
+       the trial of 14 uses the addresses of that case.
+     - R2, R4, S2, flush behind queued eviction updates
    * - ``lines``
      - Every vector of ``lines.hex`` under its ``CTRL`` setting as an eviction
        and as a fill, then Inf, NaN, subnormal, zero and wide-range lines at
@@ -315,6 +324,14 @@ The known gaps of the testbench are listed below.
   as ``flush_busy`` falls (``runs/flush_restart.rst``). It runs one seed at
   fixed timings, and is run by ``make sim`` but not by the sign-off bench,
   whose list holds its twelve runs.
+* The flush trials of ``flush`` check only that memory holds the lines when
+  ``flush_busy`` falls. The queued updates that a flush waits for are not
+  held back by the eviction defer (``evict_first`` in ``flc_meta_pipe``),
+  but no run sets the defer while a slice waits for them, and the updates
+  are written after a waiting read without it too. A mutant that drops this
+  exception would change only when they are written, and no run would catch
+  it. The protocol model treats a line's metadata update as part of its
+  eviction, so it does not reach the queued updates either.
 * The RTL assertions check state that registers start with. Gate-level
   runs of the bench that start every register at ones tripped the agent's
   credit assertion before any reset, so the agent's assertions now wait for

@@ -155,6 +155,8 @@ module flc_tb;
   logic [4:0]  exp_size   [logic [28:0]];
   logic [31:0] ever_sizes [logic [28:0]];
   longint      evicted_at [logic [28:0]];
+  // cycle at which each line's last beat left evict_out
+  longint      left_out_at [logic [28:0]];
 
   // counts since the last clk_l2 reset
   int          lines_compressed [8];
@@ -612,6 +614,7 @@ module flc_tb;
         if (evo_beat[s] == 4) begin
           evo_beat[s] = 0;
           void'(ev_expect[s].pop_front());
+          left_out_at[key_of(s, item.addr)] = cycle;
           if (item.size == 5'd16)
             lines_raw[s]++;
           else
@@ -1255,6 +1258,7 @@ module flc_tb;
       "fill_written":     test_fill_written();
       "flush":            test_flush();
       "flush_restart":    test_flush_restart();
+      "flush_queued":     test_flush_queued();
       "register_resets":  test_register_resets();
       "evict_load_reads": test_evict_load_reads();
       "evict_load_flush": test_evict_load_flush();

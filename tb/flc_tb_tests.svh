@@ -1104,6 +1104,9 @@ task automatic test_flush();
   end
   drain("invalidate under reads");
   check_counters("flush", 4);
+
+  // a flush behind eviction updates still queued (test_flush_queued below)
+  test_flush_queued();
 endtask
 
 // ---------------------------------------------------------------- flush written while a flush is busy
@@ -1239,6 +1242,139 @@ task automatic test_flush_restart();
   for (int round = 0; round < RESTART_ROUNDS; round++)
     flush_restart_round(round, evict_between && round == 1);
   check_counters("flush_restart", 5);
+endtask
+
+// ---------------------------------------------------------------- flush behind queued eviction updates
+// A line's metadata update is written after its last beat has left
+// evict_out: while the down queue is full it waits in the egress queue and
+// as the pipeline's held update. A flush must still cover it (interface,
+// section 8.8). Each trial starts from a clk_l2 reset, so the ways are
+// empty, and makes both ways of sets 1 to QUEUED_SETS of slice 3 dirty. With
+// the memory port stopped, lines of a third tag then displace dirty
+// victims, whose write-backs fill the down queue, and three lines follow:
+// two of set 0 and one of set 200. The command is written once no line has
+// left evict_out for QUEUED_QUIET cycles, and the port runs again
+// QUEUED_HOLD cycles after its handshake. When flush_busy reads 0, memory
+// must hold the size of every line that left evict_out before reg_req rose
+// for the command. The number of victims steps over the values around the
+// one at which the down queue is full when the last lines leave, so that
+// some trials have updates still queued when the command arrives.
+localparam int QUEUED_SLICE = 3;
+localparam int QUEUED_SETS  = 18;
+localparam int QUEUED_FIRST = 10;
+localparam int QUEUED_LAST  = 18;
+localparam int QUEUED_QUIET = 100;
+localparam int QUEUED_HOLD  = 300;
+localparam int QUEUED_POLLS = 400;
+
+// Tags by role (0 and 1: the dirty ways, 2: the victims' displacers, 3 and
+// 4: the last lines), moved by one for each victim more or fewer than 14.
+// The trial of 14 victims uses the lines of the reported case: 0x211B404
+// and so on for the victims, and 0x104C001, 0x28F4002 and 0x28F4320 last.
+function automatic logic [25:0] queued_addr(input int victims, input int role, input int set_index, input int line);
+  logic [15:0] tag;
+  case (role)
+    0:       tag = 16'h93F0;
+    1:       tag = 16'hD11A;
+    2:       tag = 16'h846D;
+    3:       tag = 16'h4130;
+    default: tag = 16'hA3D0;
+  endcase
+  return {16'(int'(tag) + victims - 14), 8'(set_index), 2'(line)};
+endfunction
+
+task automatic flush_queued_trial(input int victims, inout int missing);
+  logic [25:0] lines [$];
+  logic [25:0] last [3];
+  logic [28:0] key;
+  longint      command;
+  longint      done;
+  int          s;
+  int          count;
+  int          quiet;
+  int          left_before;
+  int          lost;
+
+  s = QUEUED_SLICE;
+  reset_l2(8);
+  wait_accepting();
+  for (int set_index = 1; set_index <= QUEUED_SETS; set_index++)
+    for (int role = 0; role < 2; role++) begin
+      lines.push_back(queued_addr(victims, role, set_index, 0));
+      ev_queue[s].push_back(sized_line(lines[$], int'(rnd_between(13, 15))));
+    end
+  drain($sformatf("flush_queued %0d victims: dirty ways", victims));
+
+  // memory port stopped, then the victims and the last lines
+  mem_ready_pct = 0;
+  l2_wait(10);
+  for (int v = 0; v < victims; v++) begin
+    lines.push_back(queued_addr(victims, 2, 1 + v, 0));
+    ev_queue[s].push_back(sized_line(lines[$], int'(rnd_between(13, 15))));
+  end
+  last[0] = queued_addr(victims, 3, 0, 1);
+  last[1] = queued_addr(victims, 4, 0, 2);
+  last[2] = queued_addr(victims, 4, 200, 0);
+  ev_queue[s].push_back(sized_line(last[0], 15));
+  ev_queue[s].push_back(sized_line(last[1], 15));
+  ev_queue[s].push_back(sized_line(last[2], 13));
+  foreach (last[i])
+    lines.push_back(last[i]);
+  wait_sources();
+  count = lines_out(s);
+  quiet = 0;
+  while (quiet < QUEUED_QUIET) begin
+    @(negedge clk_l2);
+    if (lines_out(s) != count) begin
+      count = lines_out(s);
+      quiet = 0;
+    end else begin
+      quiet++;
+    end
+  end
+
+  // the command, the port held a while longer, then released
+  command = cycle;
+  reg_write_word(REG_CMD, 32'd1 << CMD_FLUSH);
+  l2_wait(QUEUED_HOLD);
+  mem_ready_pct = 100;
+  wait_flush_done(QUEUED_POLLS);
+  done = cycle;
+
+  left_before = 0;
+  lost = 0;
+  foreach (lines[i]) begin
+    key = key_of(s, lines[i]);
+    if (left_out_at.exists(key) && left_out_at[key] < command) begin
+      left_before++;
+      if (mem_size_of(s, lines[i]) !== exp_size[key]) begin
+        lost++;
+        $display("flush_queued %0d victims: memory holds size %0d for line %h, which left evict_out at cycle %0d with size %0d",
+                 victims, mem_size_of(s, lines[i]), lines[i], left_out_at[key], exp_size[key]);
+      end
+    end
+  end
+  $display("flush_queued %0d victims: command at cycle %0d, flush_busy read low at %0d; %0d of %0d lines had left evict_out before it, %0d missing in memory",
+           victims, command, done, left_before, lines.size(), lost);
+  missing += lost;
+
+  // the lines still inside leave now, and a second flush writes them
+  drain($sformatf("flush_queued %0d victims: the rest", victims));
+  reg_write_word(REG_CMD, 32'd1 << CMD_FLUSH);
+  wait_flush_done(QUEUED_POLLS);
+endtask
+
+task automatic test_flush_queued();
+  int missing;
+  missing = 0;
+  // every line evicted so far is written first, since each trial resets
+  reg_write_word(REG_CMD, 32'd1 << CMD_FLUSH);
+  wait_flush_done(QUEUED_POLLS);
+  for (int victims = QUEUED_FIRST; victims <= QUEUED_LAST; victims++)
+    flush_queued_trial(victims, missing);
+  check_memory_sizes("flush_queued");
+  if (missing != 0)
+    fail($sformatf("flush_queued: %0d lines that left evict_out before the command were not in memory when flush_busy fell", missing));
 endtask
 
 // ---------------------------------------------------------------- line classes
