@@ -122,9 +122,20 @@ endef
 # round ended at -2.1 ps and sign-off read -64.1 ps with 43 slew misses; a
 # second round on the rerouted database read -64.09 ps before repair, as
 # sign-off did, ended at -1.0 ps in its session and read -33.7 ps at
-# sign-off (runs/top_eco_rounds_r1.rst). The top takes two rounds.
-SLICE_ECO_ROUNDS ?= 1
-TOP_ECO_ROUNDS   ?= 2
+# sign-off (runs/top_eco_rounds_r1.rst). The top takes two rounds. The
+# slice takes three, each at its own setup margin: on the slice of
+# signoff_r14 the first round ended at +3.1 ps in its session while
+# sign-off read -11.8 ps at SS on the chain inputs (down_in_flit[57] into
+# u_down), the second ended at +3.0 ps and sign-off read -2.8 ps
+# (up_in_flit[24] into u_up, two endpoints), so the third repairs setup to
+# 10 ps. At that margin rebuffering stopped the round on RSZ-0074 (a net's
+# global route that reaches one of its three pins), so from round
+# SLICE_ECO_SIZING_FROM on setup is repaired by sizing, pin swaps and
+# cloning alone, as at the top (runs/signoff_r14.rst).
+SLICE_ECO_ROUNDS              ?= 3
+SLICE_ECO_ROUND_SETUP_MARGINS ?= 3 3 10
+SLICE_ECO_SIZING_FROM         ?= 3
+TOP_ECO_ROUNDS                ?= 2
 
 # ---------------------------------------------------------------- slice
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final slice-eco slice-eco-round slice-eco-finish slice-done slice-eco-ties slice-check slice-timing
@@ -191,7 +202,12 @@ slice-done:
 	  echo "slice-done: the ECO stage has run on this route"; \
 	else \
 	  for round in $$(seq 1 $(SLICE_ECO_ROUNDS)); do \
-	    $(MAKE) slice-eco-round SLICE_ECO_TAG=$$([ $$round -eq 1 ] && echo eco || echo eco_r$$round) || exit 1; \
+	    margin=$$(echo $(SLICE_ECO_ROUND_SETUP_MARGINS) | cut -d' ' -f$$round); \
+	    [ -n "$$margin" ] || { echo "slice-done: no setup margin for round $$round"; exit 1; }; \
+	    args="$(SLICE_ECO_SETUP_ARGS)"; \
+	    [ $$round -lt $(SLICE_ECO_SIZING_FROM) ] || args="$$args -skip_buffering"; \
+	    $(MAKE) slice-eco-round SLICE_ECO_SETUP_MARGIN=$$margin SLICE_ECO_SETUP_ARGS="$$args" \
+	      SLICE_ECO_TAG=$$([ $$round -eq 1 ] && echo eco || echo eco_r$$round) || exit 1; \
 	  done; \
 	  $(MAKE) slice-eco-finish && touch $(SLICE_RESULTS)/eco.done; \
 	fi
