@@ -138,7 +138,7 @@ SLICE_ECO_SIZING_FROM         ?= 3
 TOP_ECO_ROUNDS                ?= 2
 
 # ---------------------------------------------------------------- slice
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final slice-eco slice-eco-round slice-eco-finish slice-done slice-eco-ties slice-check slice-timing
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final slice-eco slice-eco-round slice-eco-finish slice-eco-swap slice-done slice-eco-ties slice-check slice-timing
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -194,6 +194,23 @@ slice-eco-round:
 slice-eco-finish:
 	$(call eco_finish,$(SLICE_FLOW),base)
 
+# Threshold-voltage swaps on the routed slice after the rounds, each an
+# instance=master pair of the same outline (flow/scripts/eco_swap.tcl).
+# In signoff_r14 the clock gate _6790__split33 (ICGx4, three of the egress
+# output registers) drove a clock slew of 60.143 ps at TT into
+# u_compress.u_egress.evict_out_data[194], over the 60 ps limit, after the
+# rounds; its SLVT twin has the same outline and pins (runs/signoff_r14.rst).
+# The names are those of that build, and a rebuild that names its cells
+# otherwise stops the stage.
+SLICE_ECO_SWAPS ?= _6790__split33=ICGx4_ASAP7_75t_SL
+
+slice-eco-swap:
+	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_pre_swap.odb
+	ECO_IN=$(SLICE_RESULTS)/5_2_route_pre_swap.odb ECO_OUT=$(SLICE_RESULTS)/5_2_route.odb \
+	ECO_SWAPS='$(SLICE_ECO_SWAPS)' \
+	  openroad -exit -no_init flow/scripts/eco_swap.tcl \
+	  > build/flc_slice/logs/asap7/flc_slice/base/5_2_route_swap.log 2>&1
+
 # Routed, repaired by the ECO stage once per global route, and finished.
 # The stamp is newer than the global route database once the stage has run.
 slice-done:
@@ -209,6 +226,7 @@ slice-done:
 	    $(MAKE) slice-eco-round SLICE_ECO_SETUP_MARGIN=$$margin SLICE_ECO_SETUP_ARGS="$$args" \
 	      SLICE_ECO_TAG=$$([ $$round -eq 1 ] && echo eco || echo eco_r$$round) || exit 1; \
 	  done; \
+	  [ -z "$(strip $(SLICE_ECO_SWAPS))" ] || $(MAKE) slice-eco-swap || exit 1; \
 	  $(MAKE) slice-eco-finish && touch $(SLICE_RESULTS)/eco.done; \
 	fi
 	$(SLICE_FLOW) finish
