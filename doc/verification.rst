@@ -29,7 +29,7 @@ bench with Verilator and runs every test. The runs are listed in the design's
 
 The runs are listed below with what each covers and the review findings it
 checks (Naartjie-FLC plan review). All twelve pass at full size. The bench
-item of the slice's sign-off run in ``signoff_r13`` reports 20.3 s of
+item of the slice's sign-off run in ``signoff_r14`` reports 12.0 s of
 simulation for its runs together (``rtl_simulation_s``), against a limit of
 40 s. The slice's sign-off
 configuration runs the same bench without ``corners``.
@@ -201,7 +201,7 @@ Figure                             Value       Source
 ``l2_beat_rate_pct``               100.00      ``+test=workload``, first full-size RTL
 ``read_in_ready`` after reset      259 cycles  Simulation of ``flc_top``, frozen RTL
 Other input readies after reset    260 cycles  Simulation of ``flc_top``, frozen RTL
-Slice's runs, together             20.3 s      ``signoff_r13``, ``rtl_simulation_s``
+Slice's runs, together             12.0 s      ``signoff_r14``, ``rtl_simulation_s``
 =================================  ==========  ===========================================
 
 3 Reference model and vectors
@@ -409,7 +409,7 @@ checked one.
 ``signoff run signoff/flc_top.toml --only mutants`` draws 30 mutants over all
 modules and 20 more in control logic, and runs all twelve runs against each.
 A mutant is caught when a run fails or hangs. The result of the draw at the
-default seed in the top's sign-off run of ``signoff_r13`` is given below.
+default seed in the top's sign-off run of ``signoff_r14`` is given below.
 
 =======  ========  ========  ==============
 Draw     Caught    Required  Survivors
@@ -600,7 +600,7 @@ The new cases are those of section 2 for ``workload``, ``misses``,
     18  BENCH FAIL replacement by fill: slice 0 set 128 did not write back its least recent entry (cycle 6513, time 5920000)
 
 The result of the same command on the current bench, in the slice's
-sign-off run of ``signoff_r13``, is given below.
+sign-off run of ``signoff_r14``, is given below.
 
 =======  ========  ========  ==============
 Draw     Caught    Required  Survivors

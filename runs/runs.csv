@@ -111,3 +111,5 @@ signoff_r12,flc_slice,signoff,0.5,0,3.8,0,0,10740.4,"make signoff's steps by han
 signoff_r12,flc_top,signoff,17.5,0,2.1,45,0,4379.4,"top built on the slice of signoff_r12 with the fix round after both repair rounds (three port buffers upsized, net29857 routed again away from the H-tree wire); SIGNOFF PASS flc_top with 28 passed; worst slew 0.287 ns; hold cells 6.24%; flat timing fails by -0.6 ps setup at SS and -2.4 ps hold at FF, insertion 579.0 ps and spread 77.3 ps pass (runs/signoff_r12.rst)"
 signoff_r13,flc_slice,signoff,0.5,0,3.8,0,0,10740.4,"slice layout of signoff_r12 signed off again, since the register bridge repair changed the design's RTL that its run reads; SIGNOFF PASS flc_slice with 27 passed, figures equal to signoff_r12's (runs/signoff_r13.rst)"
 signoff_r13,flc_top,signoff,14.2,0,6.0,44,0,4407.1,"top rebuilt from synthesis at c20c49d (register bridge holds its acknowledge) on the slice of signoff_r12; first sign-off run failed only levels (slice run older than the RTL), after the slice was signed off again SIGNOFF PASS flc_top with 28 passed; worst slew 0.250 ns; hold cells 6.01%; flat timing meets setup (+1.6 ps at SS) and misses hold by -0.5 ps at FF (two north bus station registers from bus_in), insertion 576.2 ps and spread 77.2 ps pass (runs/signoff_r13.rst)"
+signoff_r14,flc_slice,signoff,4.5,0,1.6,0,0,10767.4,"slice rebuilt from synthesis at fbf0187 (a flush first writes the eviction updates queued at the command); three ECO rounds, the second and third by hand and the third by sizing alone at a 10 ps setup margin, then one clock gate swapped to SLVT for a clock slew of 60.143 ps at TT; SIGNOFF PASS flc_slice with 27 passed (runs/signoff_r14.rst)"
+signoff_r14,flc_top,signoff,20.7,0,6.0,44,0,4412.2,"top rebuilt from synthesis on the slice views of the first slice round, its GDS merged again with the final slice; SIGNOFF PASS flc_top with 28 passed; worst slew 0.279 ns; hold cells 5.94%; flat timing meets setup (+5.7 ps at SS) and misses hold by -2.4 ps at FF (three north bus station registers from bus_in, two agent registers), insertion 570.9 ps and spread 65.6 ps pass (runs/signoff_r14.rst)"
