@@ -128,8 +128,9 @@ configuration runs the same bench without ``corners``.
        held 300 cycles more. When ``flush_busy`` reads 0, memory must hold
        every line that left ``evict_out`` before ``reg_req`` rose for the
        command (the interface, section 8.8). With 14 to 16 victims the
-       updates of set 0's lines are still queued when the command arrives;
-       the trial of 14 uses the addresses of that case.
+       updates of set 0's lines are still queued when the command arrives.
+       The trial of 14 victims evicts 0x104C001, 0x28F4002 and 0x28F4320
+       last.
      - R2, R4, S2, flush behind queued eviction updates
    * - ``lines``
      - Every vector of ``lines.hex`` under its ``CTRL`` setting as an eviction

@@ -59,7 +59,7 @@ starts from a ``clk_l2`` reset and uses slice 3:
   left ``evict_out`` before ``reg_req`` rose for the command.
 
 V steps from 10 to 18. The trial with 14 victims uses the addresses of the
-reported case (victims 0x211B404 and so on, then 0x104C001, 0x28F4002 and
+case that first showed the fault (victims 0x211B404 and so on, then 0x104C001, 0x28F4002 and
 0x28F4320), all as FP32 lines, with the timing of this bench's master.
 
 Two benches were built by ``make sim-build`` from scratch copies of the
@@ -82,7 +82,7 @@ RTL of 35c80e6, ``+test=flush_queued``::
 
 The trials of 10 to 13, 17 and 18 victims report 0 missing. The missing
 lines are always the lines of set 0. With 14 victims they are the two
-lines of the reported case, for which memory was never written. From 15
+lines of that case, 0x104C001 and 0x28F4002, for which memory was never written. From 15
 victims on, some lines cannot leave before the command, because the update
 queue is full. Those lines are not checked. ``+test=flush`` fails the same
 way after its earlier steps pass. Memory holds every size at the end of
