@@ -27,6 +27,11 @@ module flc_tb;
   localparam int  TURN_PASSED      = 30;
   localparam int  REG_ACK_LIMIT    = 6;
 
+  // Loops over the slices run to a variable, so that Verilator keeps them
+  // as loops. Unrolled at each of the many places that the tasks are
+  // inlined, they took the bench's build from seconds to 20 minutes.
+  int          slice_count = 8;
+
   // ---------------------------------------------------------------- clocks and resets
   real         period_ns;
   real         high_ns;
@@ -345,7 +350,7 @@ module flc_tb;
   endfunction
 
   function automatic bit slices_idle_sources();
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < slice_count; s++)
       if (ev_busy[s] || fi_busy[s] || rd_busy[s] || ev_queue[s].size() != 0 || fi_queue[s].size() != 0
           || rd_queue[s].size() != 0)
         return 0;
@@ -353,7 +358,7 @@ module flc_tb;
   endfunction
 
   function automatic bit slices_idle();
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       if (ev_busy[s] || fi_busy[s] || rd_busy[s])
         return 0;
       if (ev_queue[s].size() != 0 || fi_queue[s].size() != 0 || rd_queue[s].size() != 0)
@@ -369,7 +374,7 @@ module flc_tb;
     busy_tags = 0;
     for (int t = 0; t < 32; t++)
       busy_tags += int'(tag_busy[t]);
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < slice_count; s++)
       $display("slice %0d: evictions out %0d, fills out %0d, reads waiting %0d%s, ready e/f/r %b%b%b",
                s, ev_expect[s].size(), fi_expect[s].size(), rd_pending[s].size(),
                rd_pending[s].size() != 0 ? $sformatf(" (oldest %h from cycle %0d)", rd_pending[s][0].addr, rd_pending[s][0].cycle) : "",
@@ -385,7 +390,7 @@ module flc_tb;
   endfunction
 
   function automatic void clear_expectations();
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       ev_expect[s].delete();
       fi_expect[s].delete();
       rd_pending[s].delete();
@@ -500,7 +505,7 @@ module flc_tb;
 
     if (window_on) begin
       window_cycles = window_cycles + 1;
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < slice_count; s++) begin
         window_evict[s] = window_evict[s] + int'(evict_in_valid[s] && evict_in_ready[s]);
         window_fill[s] = window_fill[s] + int'(fill_out_valid[s] && fill_out_ready[s]);
       end
@@ -509,7 +514,7 @@ module flc_tb;
 
   // ---------------------------------------------------------------- handshakes and checks
   task automatic l2_traffic();
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       if (read_out_valid[s] && read_out_ready[s]) begin
         int found;
         found = -1;
@@ -676,7 +681,7 @@ module flc_tb;
 
   // ---------------------------------------------------------------- next values of the L2 inputs
   task automatic l2_drive();
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       bit offer;
 
       // eviction source keeps valid until the beat is taken
@@ -1202,7 +1207,7 @@ module flc_tb;
     mem_reads = 0;
     mem_writes = 0;
     last_progress = 0;
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       ev_busy[s] = 0;
       fi_busy[s] = 0;
       rd_busy[s] = 0;
@@ -1223,7 +1228,7 @@ module flc_tb;
     for (int t = 0; t < 32; t++)
       tag_busy[t] = 0;
     column_requests = '{0, 0};
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < slice_count; s++)
       turn_watch[s] = 0;
     cfg_compress_en = 1'b1;
     cfg_limit_fp32 = 3'd5;

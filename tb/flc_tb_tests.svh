@@ -19,7 +19,7 @@ task automatic test_workload();
   window_on = 0;
 
   lowest = 100.0;
-  for (int s = 0; s < 8; s++) begin
+  for (int s = 0; s < slice_count; s++) begin
     rate = 100.0 * real'(window_evict[s]) / real'(window_cycles);
     if (rate < lowest)
       lowest = rate;
@@ -29,7 +29,7 @@ task automatic test_workload();
   end
   $display("window of %0d cycles: evict_in beats %p, fill_out beats %p", window_cycles, window_evict, window_fill);
   $display("FIGURE l2_beat_rate_pct %0.2f", lowest);
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     if (window_evict[s] != window_cycles || window_fill[s] != window_cycles)
       fail($sformatf("slice %0d took %0d eviction beats and gave %0d fill beats in %0d cycles, not one per cycle",
                      s, window_evict[s], window_fill[s], window_cycles));
@@ -46,7 +46,7 @@ task automatic check_counters(input string where, input int offset = 0);
   logic [31:0] after;
   logic [25:0] known;
   int          select;
-  for (int s = 0; s < 8; s++) begin
+  for (int s = 0; s < slice_count; s++) begin
     select = (s + offset) % 8;
     reg_write_word(REG_STATUS_SEL, 32'(select) | (32'(s) << STATUS_SLICE_LSB));
     reg_read_word(REG_STATUS, value);
@@ -122,7 +122,7 @@ task automatic test_reset_reg();
   traffic(1, 1, 1);
   reg_write_word(REG_STATUS_SEL, 32'h5);
 
-  for (int offset = 0; offset < 8; offset++) begin
+  for (int offset = 0; offset < slice_count; offset++) begin
     fork
       reg_access(1'b0, REG_ID, 32'h0, value, aborted);
       begin
@@ -659,7 +659,7 @@ task automatic replace_by_fill();
 
   mem_latency = 20;
   mem_jitter = 0;
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 16; k++) begin
       first[s][k] = {16'h3000, 8'(128 + 8 * k + s), 2'(k)};
       second[s][k] = {16'h3001, 8'(128 + 8 * k + s), 2'(k + 1)};
@@ -670,7 +670,7 @@ task automatic replace_by_fill();
   drain("both ways filled");
 
   mem_read_log.delete();
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 16; k++)
       rd_queue[s].push_back(first[s][k]);
   drain("first entry touched");
@@ -679,12 +679,12 @@ task automatic replace_by_fill();
 
   // the third entry comes in through a miss and its fill
   mem_write_log.delete();
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 16; k++)
       rd_queue[s].push_back(third[s][k]);
   drain("third entry filled");
   wait_memory_quiet();
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 16; k++) begin
       if (!mem_write_log.exists({3'(s), second[s][k][25:2]}))
         fail($sformatf("replacement by fill: slice %0d set %0d did not write back its least recent entry",
@@ -696,13 +696,13 @@ task automatic replace_by_fill();
     fail($sformatf("replacement by fill: %0d entries written back, expected %0d", mem_write_log.size(), 8 * 16));
 
   mem_read_log.delete();
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 16; k++) begin
       rd_queue[s].push_back(first[s][k]);
       rd_queue[s].push_back(second[s][k]);
     end
   drain("touched and displaced");
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 16; k++) begin
       expect_memory_reads("replacement by fill, touched", s, first[s][k], 0);
       expect_memory_reads("replacement by fill, displaced", s, second[s][k], 1);
@@ -755,7 +755,7 @@ task automatic station_turns(input int round);
       ev_queue[4 * column + flooder].push_back(random_sized({16'(16'h4000 + 16'h0400 * round + i), 8'd200, 2'd0}));
   l2_wait(400);
 
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     if (s % 4 != flooder) begin
       addr = {16'(16'h4800 + 16'h0100 * round + s), 8'(100 + s), 2'd1};
       turn_entry[s] = addr[25:2];
@@ -764,7 +764,7 @@ task automatic station_turns(input int round);
     end
   drain("station turns");
   wait_memory_quiet();
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     if (turn_watch[s])
       fail($sformatf("station turns %0d: the miss of slice %0d never reached meta_req", round, s));
   mem_ready_pct = 100;
@@ -816,14 +816,14 @@ function automatic logic [25:0] beside_addr(input int round, input int s);
 endfunction
 
 task automatic read_beside_eviction(input int round, input int beat, input bit held, input bit paired);
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     ev_queue[s].push_back(sized_line(beside_addr(round, s), 13));
   drain($sformatf("read beside eviction %0d, first line", round));
 
   if (held)
     evict_sink_pct = 0;
   read_at_beat = beat;
-  for (int s = 0; s < 8; s++) begin
+  for (int s = 0; s < slice_count; s++) begin
     if (paired)
       ev_queue[s].push_back(sized_line(beside_addr(round, s), 14));
     ev_queue[s].push_back(sized_line(beside_addr(round, s), 15));
@@ -831,7 +831,7 @@ task automatic read_beside_eviction(input int round, input int beat, input bit h
   end
   wait_sources();
   read_at_beat = -1;
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     if (read_taken_at[s] != evict_beat_at[s][beat])
       fail($sformatf("read beside eviction %0d: slice %0d took the read at cycle %0d and beat %0d at cycle %0d",
                      round, s, read_taken_at[s], beat, evict_beat_at[s][beat]));
@@ -850,14 +850,18 @@ endfunction
 
 function automatic evict_item_t sized_line(input logic [25:0] addr, input int units);
   evict_item_t item;
+  int          kind;
+  int          width;
   item.addr = addr;
   item.format = 1'b0;
+  // one call of make_line, which Verilator copies at every call site
   case (units)
-    13:      item.line = make_line(1'b0, KIND_WIDTH, 1);
-    14:      item.line = make_line(1'b0, KIND_WIDTH, 2);
-    15:      item.line = make_line(1'b0, KIND_WIDTH, 4);
-    default: item.line = make_line(1'b0, KIND_INF, 1);
+    13:      begin kind = KIND_WIDTH; width = 1; end
+    14:      begin kind = KIND_WIDTH; width = 2; end
+    15:      begin kind = KIND_WIDTH; width = 4; end
+    default: begin kind = KIND_INF;   width = 1; end
   endcase
+  item.line = make_line(1'b0, kind, width);
   item.size = 5'd0;
   item.mode = 2'd0;
   item.width = 3'd0;
@@ -872,7 +876,7 @@ endtask
 
 task automatic test_fill_written();
   // size 13 in memory for lines 1 and 2 of every slice's entry
-  for (int s = 0; s < 8; s++) begin
+  for (int s = 0; s < slice_count; s++) begin
     ev_queue[s].push_back(sized_line(line_addr(s, 0, 1), 13));
     ev_queue[s].push_back(sized_line(line_addr(s, 0, 2), 13));
   end
@@ -971,7 +975,7 @@ task automatic masked_read_under_load();
   mem_jitter = 0;
   rsp_hold = 1;
   asked = mem_reads;
-  for (int s = 0; s < 8; s++) begin
+  for (int s = 0; s < slice_count; s++) begin
     waiting[s] = {16'(16'h6000 + s), 8'(16 * s + 9), 2'(s % 4)};
     rd_queue[s].push_back(waiting[s]);
     loaded[s] = 0;
@@ -985,14 +989,14 @@ task automatic masked_read_under_load();
 
   // the waiting read's line first, then new entries in the loaded sets
   evict_over_read = 1;
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     ev_queue[s].push_back(sized_line(waiting[s], 13 + s % 3));
   start = cycle;
   released = 0;
   reading = 8'hFF;
   while (reading != 8'h00) begin
     @(negedge clk_l2);
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < slice_count; s++)
       while (ev_queue[s].size() < 2) begin
         ev_queue[s].push_back(random_sized(load_addr(s, loaded[s])));
         loaded[s]++;
@@ -1002,7 +1006,7 @@ task automatic masked_read_under_load();
       released = cycle;
     end
     if (!rsp_hold) begin
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < slice_count; s++)
         if (reading[s] && rd_pending[s].size() == 0) begin
           $display("re-lookup under load: slice %0d read left %0d cycles after the answers were released, %0d lines evicted",
                    s, cycle - released, loaded[s]);
@@ -1010,7 +1014,7 @@ task automatic masked_read_under_load();
         end
       if (cycle - released > RELOOKUP_BOUND) begin
         late = "";
-        for (int s = 0; s < 8; s++)
+        for (int s = 0; s < slice_count; s++)
           if (reading[s])
             late = {late, $sformatf(" %0d", s)};
         report_state();
@@ -1059,12 +1063,12 @@ task automatic test_flush();
 
   // The last lookup before the command reads a dirty word of way 0. The sweep
   // must write zero over it and not that word into every set.
-  for (int s = 0; s < 8; s++) begin
+  for (int s = 0; s < slice_count; s++) begin
     looked_up[s] = {16'(16'h3100 + s), 8'(100 + s), 2'd0};
     ev_queue[s].push_back(sized_line(looked_up[s], 13));
   end
   drain("line before invalidate");
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     rd_queue[s].push_back(looked_up[s]);
   drain("lookup before invalidate");
 
@@ -1087,7 +1091,7 @@ task automatic test_flush();
     end
   join
   sizes_from_memory();
-  for (int s = 0; s < 8; s++) begin
+  for (int s = 0; s < slice_count; s++) begin
     rd_queue[s].push_back(looked_up[s]);
     rd_queue[s].push_back({looked_up[s][25:10], 8'(150 + s), 2'd0});
   end
@@ -1162,13 +1166,13 @@ task automatic flush_restart_round(input int round, input bit evict_between);
 
   // dirty lines, one to four in each entry
   entries = 0;
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int entry = 0; entry < restart_entries(round, s); entry++) begin
       for (int line = 0; line <= entry % 4; line++)
         lines[s].push_back(restart_addr(round, restart_set(round, s, entry), line));
       entries++;
     end
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     foreach (lines[s][i])
       ev_queue[s].push_back(sized_line(lines[s][i], int'(rnd_between(13, 15))));
   drain($sformatf("flush_restart round %0d lines", round));
@@ -1183,7 +1187,7 @@ task automatic flush_restart_round(input int round, input bit evict_between);
   // Lines evicted after the walks have passed their sets break the
   // interface's single-flush rule. Only +evict_between runs this.
   if (evict_between) begin
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       lines[s].push_back(restart_addr(round, 255, 0));
       ev_queue[s].push_back(sized_line(restart_addr(round, 255, 0), 13));
     end
@@ -1206,7 +1210,7 @@ task automatic flush_restart_round(input int round, input bit evict_between);
 
   // every line of the round must already be in memory
   lost = 0;
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     foreach (lines[s][i]) begin
       logic [28:0] key;
       key = key_of(s, lines[s][i]);
@@ -1418,7 +1422,7 @@ endtask
 // Status select 0 of every slice must read zero once its work is done.
 task automatic check_slices_quiet(input string where);
   logic [31:0] value;
-  for (int s = 0; s < 8; s++) begin
+  for (int s = 0; s < slice_count; s++) begin
     reg_write_word(REG_STATUS_SEL, 32'(s) << STATUS_SLICE_LSB);
     reg_read_word(REG_STATUS, value);
     if (value !== 32'h0)
@@ -1496,7 +1500,7 @@ task automatic replace_sets(input int round);
   logic [25:0] keeper;
   logic [25:0] victim;
 
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 256; k++) begin
       first[s][k] = corner_addr(round, 0, k, int'(rnd_below(4)));
       second[s][k] = corner_addr(round, 1, k, int'(rnd_below(4)));
@@ -1504,7 +1508,7 @@ task automatic replace_sets(input int round);
     end
 
   // both ways of every set
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 256; k++) begin
       ev_queue[s].push_back(random_sized(first[s][k]));
       ev_queue[s].push_back(random_sized(second[s][k]));
@@ -1513,7 +1517,7 @@ task automatic replace_sets(input int round);
 
   // touch one way
   mem_read_log.delete();
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 256; k++)
       rd_queue[s].push_back(round == 0 ? first[s][k] : second[s][k]);
   drain("one way touched");
@@ -1522,12 +1526,12 @@ task automatic replace_sets(input int round);
 
   // a third entry displaces the untouched way
   mem_write_log.delete();
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 256; k++)
       ev_queue[s].push_back(random_sized(third[s][k]));
   drain("third entry");
   wait_memory_quiet();
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 256; k++) begin
       keeper = round == 0 ? first[s][k] : second[s][k];
       victim = round == 0 ? second[s][k] : first[s][k];
@@ -1541,14 +1545,14 @@ task automatic replace_sets(input int round);
 
   // the touched line still hits and the displaced one misses
   mem_read_log.delete();
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 256; k++) begin
       rd_queue[s].push_back(round == 0 ? first[s][k] : second[s][k]);
       rd_queue[s].push_back(round == 0 ? second[s][k] : first[s][k]);
     end
   drain("touched and displaced");
   wait_memory_quiet();
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int k = 0; k < 256; k++) begin
       keeper = round == 0 ? first[s][k] : second[s][k];
       victim = round == 0 ? second[s][k] : first[s][k];
@@ -1568,12 +1572,12 @@ task automatic held_reads(input int batch);
   logic [25:0] held [8][30];
   int          old_size;
 
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int i = 0; i < 30; i++)
       held[s][i] = corner_addr(2, batch, 7 * i + s, i % 4);
 
   // old sizes in the metadata
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int i = 0; i < 30; i++) begin
       old_size = (batch == 0) ? 13 + i % 3 : 16;
       ev_queue[s].push_back(sized_line(held[s][i], old_size));
@@ -1582,11 +1586,11 @@ task automatic held_reads(input int batch);
 
   // new sizes held in the compress path
   evict_sink_pct = 0;
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int i = 0; i < 30; i++)
       ev_queue[s].push_back(sized_line(held[s][i], (batch == 0) ? 16 : 13 + i % 3));
   wait_sources();
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int i = 0; i < 30; i++)
       rd_queue[s].push_back(held[s][i]);
   l2_wait(200);
@@ -1605,7 +1609,7 @@ task automatic masked_reads(input int round);
   logic [25:0] addr [8][4];
   mem_latency = 300;
   mem_jitter = 0;
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int i = 0; i < 4; i++) begin
       addr[s][i] = corner_addr(3, round, 50 * i + 9 * round + s, (i + round) % 4);
       rd_queue[s].push_back(addr[s][i]);
@@ -1613,7 +1617,7 @@ task automatic masked_reads(input int round);
   wait_sources();
   l2_wait(40);
   evict_over_read = 1;
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     for (int i = 0; i < 4; i++)
       ev_queue[s].push_back(sized_line(addr[s][i], 13 + (i + round) % 4));
   wait_sources();
@@ -1664,27 +1668,27 @@ task automatic displaced_written();
   mem_latency = 300;
   mem_jitter = 0;
   mem_read_log.delete();
-  for (int s = 0; s < 8; s++) begin
+  for (int s = 0; s < slice_count; s++) begin
     first[s] = corner_addr(5, 0, 16 * s + 9, 0);
     other[s] = corner_addr(5, 0, 16 * s + 9, 1);
     ev_queue[s].push_back(sized_line(first[s], 13 + s % 3));
   end
   drain("written line");
 
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     rd_queue[s].push_back(other[s]);
   wait_sources();
   l2_wait(40);
-  for (int s = 0; s < 8; s++) begin
+  for (int s = 0; s < slice_count; s++) begin
     ev_queue[s].push_back(random_sized(corner_addr(5, 1, 16 * s + 9, 0)));
     ev_queue[s].push_back(random_sized(corner_addr(5, 2, 16 * s + 9, 0)));
   end
   drain("written entry displaced");
 
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     rd_queue[s].push_back(first[s]);
   drain("written line read");
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     expect_memory_reads("written line", s, first[s], 2);
 endtask
 
@@ -1697,7 +1701,7 @@ task automatic displaced_masked();
   mem_latency = 300;
   mem_jitter = 0;
   mem_read_log.delete();
-  for (int s = 0; s < 8; s++) begin
+  for (int s = 0; s < slice_count; s++) begin
     waiting[s] = corner_addr(5, 3, 16 * s + 5, s % 4);
     rd_queue[s].push_back(waiting[s]);
   end
@@ -1705,7 +1709,7 @@ task automatic displaced_masked();
   l2_wait(40);
 
   evict_over_read = 1;
-  for (int s = 0; s < 8; s++) begin
+  for (int s = 0; s < slice_count; s++) begin
     ev_queue[s].push_back(sized_line(waiting[s], 13 + (s + 1) % 4));
     ev_queue[s].push_back(random_sized(corner_addr(5, 4, 16 * s + 5, 0)));
     ev_queue[s].push_back(random_sized(corner_addr(5, 5, 16 * s + 5, 0)));
@@ -1713,7 +1717,7 @@ task automatic displaced_masked();
   wait_sources();
   evict_over_read = 0;
   drain("masked line displaced");
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     expect_memory_reads("masked line", s, waiting[s], 2);
 endtask
 
@@ -1780,21 +1784,21 @@ task automatic reads_under_load(input string where, input logic [7:0] slices, in
   longint     offered;
   string      late;
 
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     if (slices[s])
       rd_queue[s].push_back(absent_addr(s));
   offered = cycle;
   waiting = slices;
   while (waiting != 8'h00) begin
     @(negedge clk_l2);
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < slice_count; s++)
       if (waiting[s] && !rd_busy[s] && rd_queue[s].size() == 0 && rd_pending[s].size() == 0) begin
         $display("%s: slice %0d read left after %0d cycles", where, s, cycle - offered);
         waiting[s] = 1'b0;
       end
     if (cycle - offered > bound) begin
       late = "";
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < slice_count; s++)
         if (waiting[s])
           late = {late, $sformatf(" %0d", s)};
       report_state();
@@ -1831,7 +1835,7 @@ task automatic test_evict_load_flush();
   eviction_load(8'hFF);
   command = cycle;
   written = exp_size;
-  for (int s = 0; s < 8; s++)
+  for (int s = 0; s < slice_count; s++)
     foreach (ev_expect[s][i])
       written.delete(key_of(s, ev_expect[s][i].addr));
   reg_write_word(REG_CMD, 32'd1 << CMD_FLUSH);
