@@ -20,6 +20,7 @@ help:
 	@echo "sim-powerup  the workload from random register start states, assertions on"
 	@echo "r2-mutant    the workload on a copy whose sweep writes nothing, which must fail"
 	@echo "mutant-proofs  port equivalence of the range unit with top mutant 8, and its failing control"
+	@echo "mutant-twins top mutants 8 and 94 beside the design's slices, and their failing controls"
 	@echo "slice-*      flow stages of flc_slice (synth, floorplan, gp, place, ...)"
 	@echo "top-*        flow stages of flc_top"
 	@echo "views        hand-off GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, in build/views"
@@ -47,12 +48,13 @@ SIM_TESTS = $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1].sp
 # are run here only.
 SIM_TESTS += flush_restart register_resets evict_load_reads evict_load_flush marker_column
 
+SIM_FLAGS = --binary --timing -j $(SIM_CORES) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+            --output-split-cfuncs 1000 --output-groups $(SIM_CORES) -Itb --top-module flc_tb
+
 .PHONY: sim sim-build
 sim-build:
 	mkdir -p $(SIM_DIR)
-	verilator --binary --timing -j $(SIM_CORES) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Itb --top-module flc_tb -Mdir $(SIM_DIR)/obj \
-	  $(SIM_RTL) $(SIM_MODELS) tb/flc_tb_pkg.sv tb/flc_tb.sv
+	verilator $(SIM_FLAGS) -Mdir $(SIM_DIR)/obj $(SIM_RTL) $(SIM_MODELS) tb/flc_tb_pkg.sv tb/flc_tb.sv
 
 sim: sim-build
 	@fail=0; for t in $(SIM_TESTS); do \
@@ -124,6 +126,36 @@ mutant-proofs:
 	@grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(MUTANT_DIR)/lane3.log \
 	  && echo "mutant-proofs: the control on lane 3 is not equal, as it must be"
 
+# The top's survivors 8 and 94 (verification plan, section 7) run in a
+# copy of slices 1 and 6 beside the design's own, fed by the same inputs,
+# through every run of the bench and of make sim. Each output of the copy
+# must equal the design's on both clock edges in every cycle. The draw
+# names the enable loop's read term without its SRAM, so 94 is run on
+# SRAM 1 and 194 on SRAM 0. The controls 1008 (lane 3's comparison) and
+# 1094 (read term of SRAM 1 stuck at 0) must show a difference.
+TWIN_DIR      = build/mutant_twins
+TWIN_MUTANTS  = 8 94 194
+TWIN_CONTROLS = 1008 1094
+
+.PHONY: mutant-twins
+mutant-twins:
+	rm -rf $(TWIN_DIR)
+	$(PYTHON) scripts/mutant_twin.py --slices 1 6 --out $(TWIN_DIR)
+	verilator $(SIM_FLAGS) -Mdir $(TWIN_DIR)/obj $$(cat $(TWIN_DIR)/files.txt) $(SIM_MODELS) \
+	  tb/flc_tb_pkg.sv tb/flc_tb.sv > $(TWIN_DIR)/build.log 2>&1 || { tail -20 $(TWIN_DIR)/build.log; exit 1; }
+	@fail=0; for m in $(TWIN_MUTANTS); do for t in $(SIM_TESTS); do \
+	  log=$(TWIN_DIR)/$${m}_$$t.log; \
+	  $(TWIN_DIR)/obj/Vflc_tb +test=$$t +period_ns=0.909 +twin_mutant=$$m > $$log 2>&1; \
+	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then echo "mutant $$m $$t: equal"; \
+	  else echo "mutant $$m $$t: FAIL"; grep -m2 "BENCH FAIL" $$log; fail=1; fi; \
+	done; done; \
+	for m in $(TWIN_CONTROLS); do \
+	  log=$(TWIN_DIR)/$${m}_workload.log; \
+	  $(TWIN_DIR)/obj/Vflc_tb +test=workload +period_ns=0.909 +twin_mutant=$$m > $$log 2>&1; \
+	  if grep -q "^BENCH FAIL twin:" $$log; then echo "control $$m: differs, as it must"; grep -m1 "^BENCH FAIL twin:" $$log; \
+	  else echo "control $$m: FAIL, no difference at the slice's outputs"; fail=1; fi; \
+	done; exit $$fail
+
 # ---------------------------------------------------------------- own checks
 .PHONY: scan-shift scan-shift-top fourstate
 scan-shift:
@@ -164,11 +196,12 @@ sram-libs:
 	  --out $(SRAM_LIB_DIR) $(SRAM_CELLS)
 
 # ---------------------------------------------------------------- CI
-# The bench and mutants (four threads) run beside the slice flow (eight).
+# The sign-off bench items, the own simulation runs and the mutant checks
+# run beside the slice flow (eight threads).
 .PHONY: ci ci-bench ci-layout
 ci:
 	$(MAKE) sram-libs
-	$(MAKE) -j3 ci-bench ci-layout mutant-proofs
+	$(MAKE) -j5 ci-bench ci-layout mutant-proofs sim mutant-twins
 
 ci-bench:
 	signoff run signoff/flc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench

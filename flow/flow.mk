@@ -245,7 +245,7 @@ slice-timing:
 	  | tee build/flc_slice/placed_timing.rpt
 
 # ---------------------------------------------------------------- top
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-round top-eco-fix top-eco-finish top-done top-final
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-round top-eco-fix top-eco-clean top-eco-finish top-done top-final
 
 # the synthesized netlist alone, which needs no slice views
 top-netlist:
@@ -295,6 +295,20 @@ top-eco-fix: export ECO_NDR_CONFLICTS = $(TOP_FIX_NDR_LAYERS)
 top-eco-fix:
 	$(call eco_repair,$(TOP_FLOW),build/flc_top/results/asap7/flc_top,base,base,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),fix)
 
+# Each round ends with the router's report of the markers it left. While
+# the last round's report lists any, a round that repairs nothing routes
+# again each signal net that it marks, for at most TOP_CLEAN_ROUNDS rounds.
+# The rounds before it route again only the nets that the route stage's
+# own report marked.
+TOP_CLEAN_ROUNDS ?= 2
+TOP_REPORTS       = build/flc_top/reports/asap7/flc_top/base
+TOP_CLEAN_REPORT ?=
+
+top-eco-clean: export ECO_REPAIR = 0
+top-eco-clean: export ECO_DRC_REPORT = $(TOP_CLEAN_REPORT)
+top-eco-clean:
+	$(call eco_repair,$(TOP_FLOW),build/flc_top/results/asap7/flc_top,base,base,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_TAG))
+
 top-eco-finish:
 	$(call eco_finish,$(TOP_FLOW),base)
 
@@ -311,6 +325,18 @@ top-done:
 	    $(MAKE) top-eco-round TOP_ECO_TAG=$$([ $$round -eq 1 ] && echo eco || echo eco_r$$round) || exit 1; \
 	  done; \
 	  $(MAKE) top-eco-fix || exit 1; \
+	  report=$(TOP_REPORTS)/5_2_route_fix_drc.rpt; \
+	  for pass in $$(seq 1 $(TOP_CLEAN_ROUNDS)); do \
+	    [ -f $$report ] || { echo "top-done: router report $$report is missing"; exit 1; }; \
+	    markers=$$(grep -c "violation type:" $$report); \
+	    [ $$markers -gt 0 ] || break; \
+	    echo "top-done: $$markers router markers in $$report, clean-up round $$pass"; \
+	    $(MAKE) top-eco-clean TOP_ECO_TAG=clean$$pass TOP_CLEAN_REPORT=$$report || exit 1; \
+	    report=$(TOP_REPORTS)/5_2_route_clean$${pass}_drc.rpt; \
+	  done; \
+	  [ -f $$report ] || { echo "top-done: router report $$report is missing"; exit 1; }; \
+	  markers=$$(grep -c "violation type:" $$report); \
+	  [ $$markers -eq 0 ] || echo "top-done: $$markers router markers left in $$report"; \
 	  $(MAKE) top-eco-finish && touch $(TOP_RESULTS)/eco.done; \
 	fi
 	$(TOP_FLOW) finish

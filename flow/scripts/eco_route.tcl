@@ -269,8 +269,16 @@ foreach net [$block getNets] {
   }
 }
 # Nets that the route stage left with violations are routed again too
-# (an M6 pin-access short at a slice edge in signoff_r4's top).
+# (an M6 pin-access short at a slice edge in signoff_r4's top). A clean-up
+# round names the router checker's report of the routed database in
+# ECO_DRC_REPORT instead, which must exist.
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { [info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne "" } {
+  set drc_report $::env(ECO_DRC_REPORT)
+  if { ![file exists $drc_report] } {
+    utl::error FLW 997 "eco_route: router report $drc_report is missing"
+  }
+}
 if { [file exists $drc_report] } {
   set handle [open $drc_report]
   set text [read $handle]
