@@ -302,8 +302,7 @@ The known gaps of the testbench are listed below.
   fail. On the RTL before its repair both register runs stop at the first
   failing write, before the reads.
 * The load runs of ``make sim`` (``evict_load_reads``, ``evict_load_flush``,
-  ``marker_column``) and ``register_resets`` run one seed each, and CI does not
-  run ``make sim``.
+  ``marker_column``) and ``register_resets`` run one seed each.
 * ``scan_out`` is not checked.
 * Read-back after a reset covers at most 40 lines per slice.
 * Verilator has no unknown state, so the ways start at zero and the bench
@@ -340,8 +339,10 @@ The known gaps of the testbench are listed below.
   been run from registers at ones.
 * The scan shift simulation passes on the routed slice. Coverage passes at ``signoff run`` with the three
   written exclusions of section 6 (6 of 6 items). Both draws of the sign-off
-  mutants pass at both levels, and every survivor is argued equivalent in
-  section 7.
+  mutants pass at both levels. The top's survivors are checked at a slice's
+  outputs in simulation (section 7.2) and the slice's are argued equivalent
+  (sections 7.4 to 7.6), so none of them is proven equivalent at the block's
+  ports.
 * The bench checks only the ports. Rules inside the design that show at no
   port, such as when a staging SRAM is enabled, are not checked.
 
@@ -534,7 +535,7 @@ for the drawn mutant (its ``proofs`` folder, run under a 20 s CPU limit)
 left an empty log in ``signoff_r8``, and its verdict there is "survived".
 Mutant 94 and the slice's survivors (sections 7.4 to 7.6)
 change a unit's outputs and are equivalent only at the block's ports, so
-no unit-level proof applies to them; they stay argued.
+no unit-level proof applies to them.
 
 7.2 Fill ingress, mutant 94
 ---------------------------
@@ -548,8 +549,38 @@ after a granted read of that SRAM, and an extra read at that edge changes the
 output only after the capture has taken the granted word. No register outside
 the SRAM changes, so the fill data and every other output stay the same. The
 specification states no rule for the staging SRAMs' enables, which change
-only power, so no check at the ports or against the specification can tell
-the mutant apart.
+only power, so no check against the specification can tell the mutant apart.
+
+``make mutant-twins`` (also part of ``make ci``) checks both survivors of the
+top at a slice's outputs. It builds the bench on a copy of the RTL in which
+slices 1 and 6 each hold a second copy of ``flc_slice`` beside their own. The
+second copy is fed the same inputs, and a plusarg selects one mutation in it
+at run time. On both edges of ``clk_l2`` in every cycle, each output of the
+copy must equal the slice's own, or the run fails. Every run of the sign-off
+bench and of ``make sim`` is run for each mutation below. Equal outputs of
+slices 1 and 6 in every cycle leave every other register and the top's ports
+unchanged. The check covers only the stimulus of these runs, so it is not a
+proof. Mutant 8 is also proven equal at the range unit's ports (section
+7.1). The draw names the read term of the enable loop without saying which
+SRAM it hits, so mutant 94 is run on both.
+
+=====  =============================================  ==================================
+Value  Mutation in the copy                           Result (bench of ccd7d24)
+=====  =============================================  ==================================
+8      Lane 9's FP32 all-ones comparison inverted     Equal in all 17 runs
+94     Read term of SRAM 1's ``ram_ce`` stuck at 1    Equal in all 17 runs
+194    Read term of SRAM 0's ``ram_ce`` stuck at 1    Equal in all 17 runs
+1008   Lane 3's FP32 all-ones comparison inverted     Differs in 16 of 17 runs
+1094   Read term of SRAM 1's ``ram_ce`` stuck at 0    Differs in 8 of 17 runs
+=====  =============================================  ==================================
+
+The controls show that the comparison sees a change in either unit. The
+target runs only the ``workload`` run of each control, which must fail with
+a line such as the one below.
+
+::
+
+    BENCH FAIL twin: slice 1 fill_out_data reads 0000000000000000000000000000000000000000000000000000000000000000 in the mutated copy and 630fe07fe062ded3de6fde59e17b5e06e0c45d7adf585dd0e3a3e6885c1be655 in the design (mutant 1094, time 396000)
 
 7.3 Slice level
 ---------------

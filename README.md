@@ -100,11 +100,16 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff run signoff/flc_top.toml --only lock,design,bench,coverage,mutants`
-beside the slice flow through global placement with scan stitching, then the
-floorplan and scan check, and the early sign-off of the placed slice and of
-the top's synthesized netlist. Other targets: `make model` (reference model
-and Murphi), `make sim` (own Verilator build of the bench, with the twelve
-sign-off runs and five longer ones), `make slice-synth`,
+(`make ci-bench`), `make sim` (own Verilator build of the bench, with the
+twelve sign-off runs and five longer ones), `make mutant-proofs`, `make
+mutant-twins` (the top's surviving mutants run beside the design's slices,
+test plan section 7.2) and the slice flow through global placement with scan
+stitching side by side, then the floorplan and scan check, and the early
+sign-off of the placed slice and of the top's synthesized netlist. On the
+bench of ccd7d24, `make ci-bench` took 7 min 22 s beside the slice's flow
+and `make sim` built in 5 min 36 s at three threads (the bench's Verilator
+step 66 s). Other targets: `make model` (reference model
+and Murphi), `make slice-synth`,
 `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt`, `slice-route`,
 `slice-final`, `slice-views`, `slice-eco-ties`, `top-netlist`, `top-place`,
 `top-cts`, `top-route`, `top-final`, `scan-shift`, `scan-shift-top`,
@@ -129,7 +134,10 @@ which name cells of the `signoff_r14` build. The top
 then runs its fix round (`top-eco-fix`), which repairs nothing by itself,
 doubles the drive of any net within 5% of the slew limit on its extracted
 parasitics and routes again any signal wire left closer than 0.072 um to
-an H-tree wire on M6 or M7. From an empty build folder in a clean clone at
+an H-tree wire on M6 or M7. While the last round's router report
+lists any marker, a round that repairs nothing (`top-eco-clean`) routes
+again each signal net that the report marks, for at most `TOP_CLEAN_ROUNDS`
+(2) rounds. From an empty build folder in a clean clone at
 189ae4f it built the slice to GDS and views in 1 h 52 min and the top in a
 further 1 h 49 min at twelve threads (its fix round ran twice), and the
 top's sign-off run took 60 min (`signoff_r12`, `runs/signoff_r12.rst`).
@@ -196,7 +204,10 @@ arrival spread is 65.6 ps and the taps arrive within 7.4 ps. Global route
 of the top still runs with `-allow_congestion` (44 overflowing edges in
 `signoff_r14`), which detailed routing clears. The mutant draws of
 `signoff_r14` leave the survivors 7 and 24 at the slice and 8 and 94 at the
-top, each argued equivalent in the test plan (section 7).
+top, each argued equivalent in the test plan (section 7). The top's two also
+run beside the design's slices 1 and 6 through all 17 runs of the bench and
+`make sim` with equal slice outputs in every cycle (`make mutant-twins`),
+which checks them on that stimulus and proves nothing beyond it.
 
 `runs/signoff.csv` holds the figures of `signoff_r14`. The top's rows were
 written by its sign-off run with `--record`; the slice's were taken from
