@@ -28,8 +28,8 @@ module flc_tb;
   localparam int  REG_ACK_LIMIT    = 6;
 
   // Loops over the slices run to a variable, so that Verilator keeps them
-  // as loops. Unrolled at each of the many places that the tasks are
-  // inlined, they took the bench's build from seconds to 20 minutes.
+  // as loops. It inlines every task at each call, and unrolled loops there
+  // make its build many times slower.
   int          slice_count = 8;
 
   // ---------------------------------------------------------------- clocks and resets
