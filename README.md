@@ -107,8 +107,8 @@ test plan section 7.2) and the slice flow through global placement with scan
 stitching side by side, then the floorplan and scan check, and the early
 sign-off of the placed slice and of the top's synthesized netlist. On the
 bench of ccd7d24, `make ci-bench` took 7 min 22 s beside the slice's flow
-and `make sim` built in 5 min 36 s at three threads (the bench's Verilator
-step 66 s). Other targets: `make model` (reference model
+and `make mutant-twins` 8 min 46 s, its own build included
+(`runs/bench_build.rst`). Other targets: `make model` (reference model
 and Murphi), `make slice-synth`,
 `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt`, `slice-route`,
 `slice-final`, `slice-views`, `slice-eco-ties`, `top-netlist`, `top-place`,
