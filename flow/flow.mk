@@ -300,12 +300,16 @@ top-eco-fix:
 # again each signal net that it marks, for at most TOP_CLEAN_ROUNDS rounds.
 # The rounds before it route again only the nets that the route stage's
 # own report marked.
-TOP_CLEAN_ROUNDS ?= 2
-TOP_REPORTS       = build/flc_top/reports/asap7/flc_top/base
-TOP_CLEAN_REPORT ?=
+# These rounds keep M7 out of a 0.4 um strip inside each slice's east and
+# west edges (ECO_BLOCK_EDGE_GUARD in eco_route.tcl).
+TOP_CLEAN_ROUNDS     ?= 2
+TOP_CLEAN_EDGE_GUARD ?= M7 0.4
+TOP_REPORTS           = build/flc_top/reports/asap7/flc_top/base
+TOP_CLEAN_REPORT     ?=
 
 top-eco-clean: export ECO_REPAIR = 0
 top-eco-clean: export ECO_DRC_REPORT = $(TOP_CLEAN_REPORT)
+top-eco-clean: export ECO_BLOCK_EDGE_GUARD = $(TOP_CLEAN_EDGE_GUARD)
 top-eco-clean:
 	$(call eco_repair,$(TOP_FLOW),build/flc_top/results/asap7/flc_top,base,base,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_TAG))
 

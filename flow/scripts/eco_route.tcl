@@ -341,6 +341,29 @@ if { [info exists ::env(ECO_NDR_GUARD)] && $::env(ECO_NDR_GUARD) ne "" } {
   set ndr_guard [flc_ndr_guard_add $::env(ECO_NDR_CONFLICTS) 0.072 0.024 $ndr_segments]
 }
 
+# Keep-outs on layer and width ECO_BLOCK_EDGE_GUARD over a strip inside the
+# east and west edges of each hardened block, for this route only. M7 runs
+# over the slices, and a vertical M7 wire just inside a slice's edge can
+# only step down to M6 inside the slice's M6 obstruction, which the router
+# leaves as a short when it finds no other way.
+set edge_guard {}
+if { [info exists ::env(ECO_BLOCK_EDGE_GUARD)] && $::env(ECO_BLOCK_EDGE_GUARD) ne "" } {
+  lassign $::env(ECO_BLOCK_EDGE_GUARD) guard_layer guard_width
+  set layer [[ord::get_db_tech] findLayer $guard_layer]
+  set width [expr {round($guard_width * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "BLOCK" } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend edge_guard [odb::dbObstruction_create $block $layer \
+                          [$box xMin] [$box yMin] [expr {[$box xMin] + $width}] [$box yMax]]
+    lappend edge_guard [odb::dbObstruction_create $block $layer \
+                          [expr {[$box xMax] - $width}] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  utl::info FLW 989 "eco_route: [llength $edge_guard] keep-outs on $guard_layer inside the blocks' east and west edges"
+}
+
 # The router can stop on a pin with no access point on a net that was not
 # touched, when a new cell stands beside it (DRT-1231). That net's wires go
 # too, and the route runs again.
@@ -366,6 +389,9 @@ for {set attempt 1} {1} {incr attempt} {
 
 if { [llength $ndr_guard] > 0 } {
   flc_ndr_guard_remove $ndr_guard
+}
+foreach obstruction $edge_guard {
+  odb::dbObstruction_destroy $obstruction
 }
 
 source_env_var_if_exists POST_DETAIL_ROUTE_TCL
