@@ -136,8 +136,12 @@ doubles the drive of any net within 5% of the slew limit on its extracted
 parasitics and routes again any signal wire left closer than 0.072 um to
 an H-tree wire on M6 or M7. While the last round's router report
 lists any marker, a round that repairs nothing (`top-eco-clean`) routes
-again each signal net that the report marks, for at most `TOP_CLEAN_ROUNDS`
-(2) rounds. From an empty build folder in a clean clone at
+again each signal net that the report marks, with M7 kept out of a 0.4 um
+strip inside each slice's east and west edges, for at most
+`TOP_CLEAN_ROUNDS` (2) rounds. It mends the M6 short of `net23164` at
+`u_slice3` that every stage before it leaves in a rebuild from an empty
+build folder, and a top built with it has not yet been through the sign-off
+command (`runs/top_route_short.rst`). From an empty build folder in a clean clone at
 189ae4f it built the slice to GDS and views in 1 h 52 min and the top in a
 further 1 h 49 min at twelve threads (its fix round ran twice), and the
 top's sign-off run took 60 min (`signoff_r12`, `runs/signoff_r12.rst`).
