@@ -19,7 +19,7 @@ x = 184.976 um, which is 0.136 um inside the slice's east edge (185.112 um).
 M7 runs free over the slices, but the slice's abstract covers its whole
 area with an M6 obstruction, so the M6 jog that leads the net out of the
 slice starts inside that obstruction. The router left this one marker at
-every stage, and each ECO round routed the net again only because the route
+every stage, and each ECO round routed the net again because the route
 stage's report named it, with the same result.
 
 =====================  ==========================================
@@ -28,9 +28,10 @@ Stage                  Router's report
 Route                  1 short, M6, (184.949-185.112, 38.784-38.816)
 ECO round 1            1 short, M6, (184.949-185.112, 43.904-43.936)
 ECO round 2            1 short, M6, (184.949-185.112, 43.904-43.936)
+Fix round              1 short, M6, (184.949-185.112, 43.904-43.936)
 =====================  ==========================================
 
-The marker of round 2 is the one that sign-off reported. On round 1's
+The marker of the fix round is the one that sign-off reported. On round 1's
 database no other signal net has M7 within 0.44 um of a slice's east or
 west edge.
 
@@ -55,10 +56,19 @@ violations in 5 min 3 s::
   [INFO FLW-0989] eco_route: 16 keep-outs on M7 inside the blocks' east and west edges
   [INFO DRT-0199]   Number of violations = 0.
 
+In the rebuild itself, ``top-done`` found the fix round's marker and ran one
+clean-up round on the fix round's database, whose router also ended with 0
+violations::
+
+  top-done: 1 router markers in build/flc_top/reports/asap7/flc_top/base/5_2_route_fix_drc.rpt, clean-up round 1
+  [INFO FLW-0996] eco_route: net23164 routed again for a route violation
+  [INFO DRT-0199]   Number of violations = 0.
+
 3 Not done
 ==========
 
-The rebuilt top with the clean-up round had not reached its sign-off run
-when this record was written, so the sign-off command has not yet read a
-top built with the repair. The route stage itself still leaves the marker
+The rebuilt top had not finished its fill, final report and GDS when this
+record was written, so the sign-off command has not yet read a top built
+with the repair, and neither its routing item nor any other has a verdict
+on it. The route stage itself still leaves the marker
 for the clean-up round to mend, since the keep-outs are set only there.
