@@ -64,11 +64,19 @@ violations::
   [INFO FLW-0996] eco_route: net23164 routed again for a route violation
   [INFO DRT-0199]   Number of violations = 0.
 
-3 Not done
+3 Sign-off
 ==========
 
-The rebuilt top had not finished its fill, final report and GDS when this
-record was written, so the sign-off command has not yet read a top built
-with the repair, and neither its routing item nor any other has a verdict
-on it. The route stage itself still leaves the marker
+The rebuild's ``make signoff`` then started the top's sign-off run on the
+repaired top. When this record was written it had passed, among others::
+
+  PASS  slack        30 of 30 items passed, 113 s
+  PASS  electrical   13 of 13 items passed, 112 s
+  PASS  bench        16 of 16 items passed, 465 s
+  PASS  gatesim      24 of 24 items passed, 577 s
+  PASS  routing      6 of 6 items passed, 684 s
+
+The run had not finished, so DRC, LVS, clocks, IR, mutants, levels and the
+verdict were not read, and the own checks, the views and flat timing of
+this build were not run. The route stage itself still leaves the marker
 for the clean-up round to mend, since the keep-outs are set only there.

@@ -140,8 +140,9 @@ again each signal net that the report marks, with M7 kept out of a 0.4 um
 strip inside each slice's east and west edges, for at most
 `TOP_CLEAN_ROUNDS` (2) rounds. It mends the M6 short of `net23164` at
 `u_slice3` that every stage before it leaves in a rebuild from an empty
-build folder, and a top built with it has not yet been through the sign-off
-command (`runs/top_route_short.rst`). From an empty build folder in a clean clone at
+build folder, and the routing item of the sign-off command passed on a top
+built with it, in a run that was stopped before its verdict
+(`runs/top_route_short.rst`). From an empty build folder in a clean clone at
 189ae4f it built the slice to GDS and views in 1 h 52 min and the top in a
 further 1 h 49 min at twelve threads (its fix round ran twice), and the
 top's sign-off run took 60 min (`signoff_r12`, `runs/signoff_r12.rst`).
