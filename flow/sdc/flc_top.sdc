@@ -117,6 +117,23 @@ source /opt/signoff/sdc.tcl
 set l2_outside  [at_mean_arrival clk_l2]
 set reg_outside [at_mean_arrival clk_reg]
 
+# The input delays count from the mean register arrival of the design that
+# reads this file. The top's own sign-off reads it with the slices as
+# macros, so the mean is the top's registers'. Flat timing across both
+# levels (specification, section 12.8) reads it with the slices' 114,128
+# registers in, so the mean is theirs, and at FF the top's registers are
+# clocked later than the slices' (13.0 ps between the two references on the
+# top of the routing repair, runs/flat_hold_ports.rst). Every clk_l2 input
+# path into a top register then had that much less hold in flat timing than
+# the flow's repair saw. The flow's own mode, which only the layout flow's
+# repairs read, counts the minimum input delays on clk_l2 this many ps
+# before the top's mean instead, so that its hold repair covers both
+# references. Sign-off's func and shift modes keep 0.
+set l2_input_min 0.0
+if {$mode eq "flow"} {
+  set l2_input_min -15.0
+}
+
 if {$mode eq "shift"} {
   set reg_budget  [expr {0.30 * $reg_period}]
   set bus_budget  [expr {0.30 * $l2_period}]
@@ -140,7 +157,7 @@ set_output_delay {*}$reg_outside -min 0.0         $reg_outputs
 
 # pass-through bus, north in and south out
 set_input_delay  {*}$l2_outside -max $bus_budget [get_ports {bus_in[*]}]
-set_input_delay  {*}$l2_outside -min 0.0         [get_ports {bus_in[*]}]
+set_input_delay  {*}$l2_outside -min $l2_input_min [get_ports {bus_in[*]}]
 set_output_delay {*}$l2_outside -max $bus_budget [get_ports {bus_out[*]}]
 set_output_delay {*}$l2_outside -min 0.0         [get_ports {bus_out[*]}]
 
@@ -150,7 +167,7 @@ set meta_outputs [get_ports {meta_req_valid meta_req_write meta_req_tag[*] meta_
                              meta_req_data[*] meta_req_mask[*] meta_rsp_ready}]
 
 set_input_delay  {*}$l2_outside -max $meta_budget $meta_inputs
-set_input_delay  {*}$l2_outside -min 0.0          $meta_inputs
+set_input_delay  {*}$l2_outside -min $l2_input_min $meta_inputs
 set_output_delay {*}$l2_outside -max $meta_budget $meta_outputs
 set_output_delay {*}$l2_outside -min 0.0          $meta_outputs
 
@@ -169,12 +186,12 @@ set l2_outputs [get_ports {evict_in_ready[*]
                            read_out_valid[*] read_out_addr[*] read_out_size[*]}]
 
 set_input_delay  {*}$l2_outside -max $l2_budget $l2_inputs
-set_input_delay  {*}$l2_outside -min 0.0        $l2_inputs
+set_input_delay  {*}$l2_outside -min $l2_input_min $l2_inputs
 set_output_delay {*}$l2_outside -max $l2_budget $l2_outputs
 set_output_delay {*}$l2_outside -min 0.0        $l2_outputs
 
 # reset and scan, north edge
 set_input_delay  {*}$l2_outside -max $l2_budget [get_ports {rst_l2_n scan_en scan_in[*]}]
-set_input_delay  {*}$l2_outside -min 0.0        [get_ports {rst_l2_n scan_en scan_in[*]}]
+set_input_delay  {*}$l2_outside -min $l2_input_min [get_ports {rst_l2_n scan_en scan_in[*]}]
 set_output_delay {*}$l2_outside -max $l2_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$l2_outside -min 0.0        [get_ports {scan_out[*]}]
