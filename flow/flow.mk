@@ -122,7 +122,10 @@ endef
 # round ended at -2.1 ps and sign-off read -64.1 ps with 43 slew misses; a
 # second round on the rerouted database read -64.09 ps before repair, as
 # sign-off did, ended at -1.0 ps in its session and read -33.7 ps at
-# sign-off (runs/top_eco_rounds_r1.rst). The top takes two rounds. The
+# sign-off (runs/top_eco_rounds_r1.rst). The top takes three rounds: on
+# the top of signoff_r15, whose hold repair counts the inputs 15 ps early,
+# round 2 ended at +20.3 ps in its session and sign-off read -5.3 ps at SS
+# on one register-file path from the agent across the die. The
 # slice takes three, each at its own setup margin: on the slice of
 # signoff_r14 the first round ended at +3.1 ps in its session while
 # sign-off read -11.8 ps at SS on the chain inputs (down_in_flit[57] into
@@ -135,7 +138,7 @@ endef
 SLICE_ECO_ROUNDS              ?= 3
 SLICE_ECO_ROUND_SETUP_MARGINS ?= 3 3 10
 SLICE_ECO_SIZING_FROM         ?= 3
-TOP_ECO_ROUNDS                ?= 2
+TOP_ECO_ROUNDS                ?= 3
 
 # ---------------------------------------------------------------- slice
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final slice-eco slice-eco-round slice-eco-finish slice-eco-swap slice-done slice-eco-ties slice-check slice-timing
@@ -295,14 +298,16 @@ top-eco-fix: export ECO_NDR_CONFLICTS = $(TOP_FIX_NDR_LAYERS)
 top-eco-fix:
 	$(call eco_repair,$(TOP_FLOW),build/flc_top/results/asap7/flc_top,base,base,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),fix)
 
-# Each round ends with the router's report of the markers it left. While
-# the last round's report lists any, a round that repairs nothing routes
-# again each signal net that it marks, for at most TOP_CLEAN_ROUNDS rounds.
-# The rounds before it route again only the nets that the route stage's
-# own report marked.
-# These rounds keep M7 out of a 0.4 um strip inside each slice's east and
-# west edges (ECO_BLOCK_EDGE_GUARD in eco_route.tcl).
-TOP_CLEAN_ROUNDS     ?= 2
+# Each round ends with the router's report of the markers it left, and
+# top-done prints how many the fix round's report lists. A clean-up round
+# repairs nothing and routes again each signal net that a report marks,
+# with M7 kept out of a 0.4 um strip inside each slice's east and west
+# edges (ECO_BLOCK_EDGE_GUARD in eco_route.tcl). It is run by hand, as
+# make top-eco-clean TOP_ECO_TAG=clean1 TOP_CLEAN_REPORT=<report>, followed
+# by make top-eco-finish. top-done ran up to two of them, from
+# 3263819 to 42f941f, for the short of net23164 at u_slice3 in the top of
+# runs/top_route_short.rst; the top of signoff_r15 ends its fix round with
+# no marker, so the build no longer runs them.
 TOP_CLEAN_EDGE_GUARD ?= M7 0.4
 TOP_REPORTS           = build/flc_top/reports/asap7/flc_top/base
 TOP_CLEAN_REPORT     ?=
@@ -330,14 +335,6 @@ top-done:
 	  done; \
 	  $(MAKE) top-eco-fix || exit 1; \
 	  report=$(TOP_REPORTS)/5_2_route_fix_drc.rpt; \
-	  for pass in $$(seq 1 $(TOP_CLEAN_ROUNDS)); do \
-	    [ -f $$report ] || { echo "top-done: router report $$report is missing"; exit 1; }; \
-	    markers=$$(grep -c "violation type:" $$report); \
-	    [ $$markers -gt 0 ] || break; \
-	    echo "top-done: $$markers router markers in $$report, clean-up round $$pass"; \
-	    $(MAKE) top-eco-clean TOP_ECO_TAG=clean$$pass TOP_CLEAN_REPORT=$$report || exit 1; \
-	    report=$(TOP_REPORTS)/5_2_route_clean$${pass}_drc.rpt; \
-	  done; \
 	  [ -f $$report ] || { echo "top-done: router report $$report is missing"; exit 1; }; \
 	  markers=$$(grep -c "violation type:" $$report); \
 	  [ $$markers -eq 0 ] || echo "top-done: $$markers router markers left in $$report"; \
