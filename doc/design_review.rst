@@ -232,7 +232,9 @@ its status is given in the last column.
        mismatch are an integration requirement, and the slice's constraints
        use the same reference.
      - Handled. Sign-off timing at both levels against the mean arrival, and
-       the flat timing run across both levels. Flat timing pending.
+       the flat timing run across both levels, which passes in
+       ``signoff_r15``. The flow repairs the top's input hold 15 ps before
+       the top's mean, since the flat mean lies earlier at FF.
    * - S5
      - Medium
      - A flush written while ``flush_busy`` is high restarts every walk,

@@ -322,9 +322,10 @@ built, are written the same way by ``make slice-views``.
 
 The items below were not checked, or were checked only in part.
 
-* The block is not signed off, and ``signoff/pending`` lists each open item
-  with its figure. In ``signoff_r12`` both levels pass the sign-off command,
-  and flat timing across both levels misses by 0.6 ps of setup at SS and 2.4 ps of hold at FF.
+* Release 1.0 has not been made. In ``signoff_r15`` both levels pass the
+  sign-off command and flat timing across both levels passes (setup +2.5 ps
+  at SS, hold +0.9 ps at FF), but that build was not made by ``make
+  signoff`` from a clean clone.
 * The kit has no antenna rules, so the antenna check has nothing to judge,
   and the LEF view carries no antenna figures for the chip's own check.
 * The 48 SRAMs are the kit's ``fakeram7_64x256`` and ``fakeram_256x64``,
@@ -346,6 +347,6 @@ The items below were not checked, or were checked only in part.
 * Every scan chain was shifted in simulation on the routed levels of
   ``signoff_r12`` (16 chains, 118,725 flops), but no test patterns or fault
   coverage are provided.
-* The views of ``signoff_r12`` come from databases that pass the sign-off
-  command at both levels, but flat timing is not met, so the block is not
-  signed off.
+* The views of ``signoff_r15`` come from databases that pass the sign-off
+  command at both levels and flat timing. The other figures of these notes
+  name the run that made them, most of them ``signoff_r12``.

@@ -113,3 +113,5 @@ signoff_r13,flc_slice,signoff,0.5,0,3.8,0,0,10740.4,"slice layout of signoff_r12
 signoff_r13,flc_top,signoff,14.2,0,6.0,44,0,4407.1,"top rebuilt from synthesis at c20c49d (register bridge holds its acknowledge) on the slice of signoff_r12; first sign-off run failed only levels (slice run older than the RTL), after the slice was signed off again SIGNOFF PASS flc_top with 28 passed; worst slew 0.250 ns; hold cells 6.01%; flat timing meets setup (+1.6 ps at SS) and misses hold by -0.5 ps at FF (two north bus station registers from bus_in), insertion 576.2 ps and spread 77.2 ps pass (runs/signoff_r13.rst)"
 signoff_r14,flc_slice,signoff,4.5,0,1.6,0,0,10767.4,"slice rebuilt from synthesis at fbf0187 (a flush first writes the eviction updates queued at the command); three ECO rounds, the second and third by hand and the third by sizing alone at a 10 ps setup margin, then one clock gate swapped to SLVT for a clock slew of 60.143 ps at TT; SIGNOFF PASS flc_slice with 27 passed (runs/signoff_r14.rst)"
 signoff_r14,flc_top,signoff,20.7,0,6.0,44,0,4412.2,"top rebuilt from synthesis on the slice views of the first slice round, its GDS merged again with the final slice; SIGNOFF PASS flc_top with 28 passed; worst slew 0.279 ns; hold cells 5.94%; flat timing meets setup (+5.7 ps at SS) and misses hold by -2.4 ps at FF (three north bus station registers from bus_in, two agent registers), insertion 570.9 ps and spread 65.6 ps pass (runs/signoff_r14.rst)"
+signoff_r15,flc_slice,signoff,4.5,0,1.6,0,0,10767.4,"slice of runs/top_route_short.rst, built from an empty build folder at 448814d with the bench of ccd7d24; SIGNOFF PASS flc_slice with 28 passed, figures equal to signoff_r14's but port register skew 26.7 ps (runs/signoff_r15.rst)"
+signoff_r15,flc_top,signoff,2.5,0,6.0,49,0,4596.1,"top rebuilt from synthesis at 42f941f, whose flow mode counts the clk_l2 inputs' minimum delays 15 ps early (runs/flat_hold_ports.rst); round 2 left -5.3 ps at SS on one register-file path, so a third round and the fix round were run (TOP_ECO_ROUNDS = 3); SIGNOFF PASS flc_top with 28 passed; worst slew 0.260 ns; hold cells 9.72%; flat timing passes (setup +2.5 ps at SS, hold +0.9 ps at FF in both modes), insertion 563.5 ps and spread 65.6 ps pass (runs/signoff_r15.rst)"
